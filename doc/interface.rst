@@ -199,9 +199,12 @@ performs a write once the frame has ended after exactly six bytes. The taken fra
 a hop count of 255, which no later node in a ring of fewer than 255 nodes brings back to zero,
 so each frame is taken exactly once and both blocks of a DSP can be the same netlist.
 
-A frame of any other length is passed on with its hop count decremented, but no node acts on
-it. After its own reset a node passes nothing on and acts on nothing until it has seen
-``ring_in_valid`` low, so the rest of a frame that its reset cut is dropped. While a node is
+A frame of any other length is passed on with its hop count decremented, but no node writes
+from it. A read replaces the data bytes as they pass, before the frame's length is known, so
+a short or long read frame addressed to the node leaves with some of its bytes replaced.
+``ring_out_data`` is zero while ``ring_out_valid`` is low. After its own reset a node passes nothing on and acts on nothing until it has seen
+``ring_in_valid`` low, so the rest of a frame that its reset cut is dropped. A frame whose
+first byte arrives in the node's first cycle out of reset is dropped for the same reason. While a node is
 in reset ``ring_out_valid`` is low, so a frame that the reset cut leaves the node short and
 is ignored further on.
 
@@ -257,7 +260,7 @@ listed read as zero and ignore writes.
      - bits 15 to 0: number of words with ``dm_slip``, saturating at 0xFFFF
 
 While ``ENABLE`` is 0 the loop is held at ``INIT_FREQ``, and a write to ``INIT_FREQ`` takes
-effect at once. When ``ENABLE`` goes to 1 the loop starts from ``INIT_FREQ``. To start the
+effect as soon as it reaches the clk domain. When ``ENABLE`` goes to 1 the loop starts from ``INIT_FREQ``. To start the
 loop from a new initial frequency, write ``ENABLE`` to 0, write ``INIT_FREQ``, then write
 ``ENABLE`` to 1.
 
@@ -266,10 +269,11 @@ Crossings
 
 The configuration registers (``CTRL``, ``GAIN``, ``INIT_FREQ``, ``SLIP_THR``) live in the
 ring_clk domain, and the clk domain uses copies of them. The ring side flips an update toggle
-after every register write and in its first cycle out of reset. The clk side synchronizes the
-toggle and, when it changes, loads its copies from the held ring registers. ``SLIP_CLEAR`` is
-carried as a clear toggle among them, and the clk side clears the count when it sees it
-change. The clk copies reset to the ring registers' reset values.
+one ring cycle after every committed write and in its first cycle out of reset. The clk side
+synchronizes the toggle and, when it changes, loads its copies from the held ring registers.
+A write of 1 to ``SLIP_CLEAR`` sets a clear request that is held with the next update, so the
+clk side clears the count once, and a reset of either domain alone never clears it. The clk
+copies reset to the ring registers' reset values.
 
 Status crosses the other way by a four-phase request and acknowledge. The ring side requests
 a snapshot, the clk side captures f, the slip count and a reload flag, and acknowledges, and
