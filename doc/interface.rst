@@ -2,7 +2,7 @@ Interface
 =========
 
 This describes what you see at the ports of ``cr_top`` and ``cr_slice`` and in the ring
-registers. Formats and the pipeline are in the block specification. ``PHASE_W`` (W) is 10.
+registers. Formats and the pipeline are in the block specification. ``PHASE_W`` (W) is 8.
 
 cr_top ports
 ------------
@@ -123,7 +123,7 @@ from the top's reset distribution.
      - the copy's eight lanes of ``dm_data``
    * - ``west_theta``, ``east_theta``
      - in, out
-     - 8, 8
+     - 6, 6
      - 5, 4
      - θq of the lane before lane 0, and of lane 7
    * - ``west_s1_x``, ``west_s1_y``, ``west_valid``
@@ -148,12 +148,12 @@ from the top's reset distribution.
      - block sum of block p-1, forwarded from the west input register
    * - ``est_fsum``
      - out
-     - 12
+     - 10
      - 6
      - sum of the eight Δ
    * - ``est_phase``, ``est_valid``
      - out
-     - 10, 1
+     - 8, 1
      - 13
      - raw block phase α of block p-1 (block 7 of the previous word in copy 0), valid of
        that block's word
@@ -164,7 +164,7 @@ from the top's reset distribution.
      - base phase ψ + 8p·f_n and f_n
    * - ``cor_block_phase``
      - in
-     - 12
+     - 10
      - 17
      - unwrapped block phase Φ of block p
    * - ``scan_en``, ``scan_in``, ``scan_out``

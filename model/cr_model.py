@@ -23,7 +23,7 @@ import math
 from dataclasses import dataclass, field
 from functools import lru_cache
 
-PHASE_W = 10
+PHASE_W = 8
 NCO_W = 16
 LANES = 8
 COPIES = 8

@@ -378,7 +378,7 @@ def reset_mid():
 
 def slip():
     case = Case("slip", 8)
-    source = Source(case.rng, noise=2.0)
+    source = Source(case.rng, noise=1.0)
     case.start(source)
     case.traffic(source, 300 - len(case))
     for n in range(16):

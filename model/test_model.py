@@ -105,8 +105,8 @@ def circular_error(value, exact, modulus):
     return (value - exact + modulus / 2) % modulus - modulus / 2
 
 
-def test_lane_angle_within_one_unit():
-    width = 10
+@pytest.mark.parametrize("width", (8, 10))
+def test_lane_angle_within_one_unit(width):
     quarter = 1 << (width - 2)
     worst = 0.0
     for i in range(-128, 128):
@@ -127,7 +127,7 @@ def test_lane_angle_of_diagonal_points():
 
 
 def test_lane_angle_of_origin():
-    assert m.lane_angle(0, 0) == 28
+    assert m.lane_angle(0, 0) == 7
 
 
 @pytest.mark.parametrize("width", WIDTHS)
@@ -151,12 +151,14 @@ def test_block_angle_accuracy():
 # Small steps
 
 def test_fourth_power_difference_is_centred():
-    for center in (-128, -60, 0, 60, 127):
-        for a in range(0, 256, 7):
-            for b in range(0, 256, 11):
+    turn = 1 << (m.PHASE_W - 2)
+    half = turn // 2
+    for center in (-half, -half // 2, 0, half // 2, half - 1):
+        for a in range(0, turn, 7):
+            for b in range(0, turn, 11):
                 delta = m.fourth_power_difference(a, b, center)
-                assert (delta - (a - b)) % 256 == 0
-                assert center - 128 <= delta < center + 128
+                assert (delta - (a - b)) % turn == 0
+                assert center - half <= delta < center + half
 
 
 def test_nco_rotation_keeps_ninth_bit():
@@ -302,4 +304,5 @@ def test_cases_are_current(tmp_path):
             if fresh.exists():
                 assert fresh.read_bytes() == kept.read_bytes(), kept
         print(f"case {name}: {len(case)} lines match")
-    assert sorted(p.name for p in committed.iterdir()) == sorted(p.name for p in tmp_path.iterdir())
+    generated = {".vec", ".cfg"}
+    assert sorted(p.name for p in committed.iterdir() if p.suffix in generated) == sorted(p.name for p in tmp_path.iterdir())

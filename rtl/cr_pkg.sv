@@ -3,7 +3,7 @@
 package cr_pkg;
 
   // angle width, 8 to 12
-  localparam int PHASE_W = 10;
+  localparam int PHASE_W = 8;
 
   // derived widths
   localparam int THETA_W = PHASE_W - 2;
