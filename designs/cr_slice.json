@@ -76,8 +76,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cr_slice_func.sdc",
-      "constraints/cr_slice_shift.sdc"
+      "constraints/cr_slice_func.sdc"
     ]
   },
   "goal": {

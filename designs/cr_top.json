@@ -88,8 +88,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cr_top_func.sdc",
-      "constraints/cr_top_shift.sdc"
+      "constraints/cr_top_func.sdc"
     ]
   },
   "goal": {

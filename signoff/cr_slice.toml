@@ -25,3 +25,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched by location after placement"
+
+# Port budgets of the copy in func. The top's 450 ps (eq_) and 500 ps (dm_) budgets less
+# 50 ps for its port buffer and strip wiring give 500 and 550 ps outside the copy.
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+# Neighbour links cross one 10 um channel; each copy takes about half the cycle.
+[[timing.port]]
+name = ["west_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["east_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+# Links to the central column: about 250 ps of repeated M6 wire, the central register and
+# the skew across the row.
+[[timing.port]]
+name = ["est_*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["cor_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+# Reset and scan enable fan out from the west margin across the row.
+[[timing.port]]
+name = ["rst_n", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+# Every port: drivers and loads as at the top
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

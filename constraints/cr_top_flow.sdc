@@ -1,0 +1,3 @@
+# cr_top, functional timing with scan_en left free for the flow
+set cr_mode flow
+source constraints/cr_top.sdc

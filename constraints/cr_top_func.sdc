@@ -1,0 +1,3 @@
+# cr_top, func mode
+set cr_mode func
+source constraints/cr_top.sdc

@@ -1,0 +1,3 @@
+# cr_top, shift mode
+set cr_mode shift
+source constraints/cr_top.sdc

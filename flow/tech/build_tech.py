@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""ASAP7 technology set-up"""
+
+import argparse
+import os
+import re
+import sys
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
+
+# Vt flavours by use. LVT is planned first, and only repair may reach for
+# SLVT, which keeps its share under the 32% target.
+VT_TAG = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
+SYNTH_VTS = ["LVT"]
+REPAIR_VTS = ["LVT", "RVT", "SLVT"]
+
+# Cells barred on top of the platform's own list. DFFHQx4 has no scan twin.
+EXTRA_DONT_USE = ["DFFHQx4_ASAP7_75t_*"]
+
+# Routing layers by level, and the top layer of the supply grid
+LEVEL_LAYERS = {
+    "cr_slice": {"signal": ("M2", "M5"), "clock": ("M4", "M5"), "supply": "M5"},
+    "cr_top": {"signal": ("M2", "M7"), "clock": ("M4", "M7"), "supply": "M9"},
+}
+
+# Setup margins in ps for each repair step, a first guess to be measured.
+# Placement carries the legalization and detour loss seen on this kit at
+# size, the tree step the skew that the ideal clock hid, and global route
+# only the last correlation error. Hold keeps the 4 to 6 ps by which flat
+# timing of the top saw a block's hold worse than the block alone.
+SETUP_MARGIN = {"place": 60, "cts": 30, "grt": 15}
+HOLD_MARGIN = {"cts": 10, "grt": 10}
+
+MACROS = ["fakeregfile_128x64"]
+CORNERS = {"SS": "WC", "TT": "TC", "FF": "BC"}
+
+
+def make_variables(path):
+    """Assignments of a platform makefile, continuation lines joined."""
+    text = open(path).read().replace("\\\n", " ")
+    found = {}
+    for line in text.splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*(\?=|\+=|=)\s*(.*)", line)
+        if not match:
+            continue
+        name, operator, value = match.groups()
+        value = value.split("#")[0].split()
+        if operator == "+=":
+            found[name] = found.get(name, []) + value
+        elif operator == "=" or name not in found:
+            found[name] = value
+    return found
+
+
+def rc_figures(path):
+    """set_layer_rc figures of the platform's setRC.tcl, by layer or cut."""
+    layers, vias, wires = {}, {}, {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        options = dict(zip(words[1::2], words[2::2]))
+        if words[0] == "set_layer_rc" and "-layer" in options:
+            layers[options["-layer"]] = (float(options["-resistance"]), float(options["-capacitance"]))
+        elif words[0] == "set_layer_rc" and "-via" in options:
+            vias[options["-via"]] = float(options["-resistance"])
+        elif words[0] == "set_wire_rc":
+            kind = words[1].lstrip("-")
+            options = dict(zip(words[2::2], words[3::2]))
+            wires[kind] = (float(options["-resistance"]), float(options["-capacitance"]))
+    return layers, vias, wires
+
+
+def rcx_resistance(path, layer_number):
+    """Resistance per um of a layer's narrowest wire, from the OpenRCX rules."""
+    lines = open(path).read().splitlines()
+    header = f"Metal {layer_number} RESOVER 0"
+    for at, line in enumerate(lines):
+        if line.strip() == header:
+            return float(lines[at + 2].split()[-1])
+    raise SystemExit(f"{path}: no '{header}' table")
+
+
+def tcl_list(items):
+    return "{" + " ".join(items) + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    config = make_variables(os.path.join(PLATFORM, "config.mk"))
+    lib_dir = os.path.join(PLATFORM, "lib", "NLDM")
+
+    # Stop unless the set-up only removes cells from the platform's choice or
+    # tightens its limits
+    platform_dont_use = config["DONT_USE_CELLS"]
+    dont_use = platform_dont_use + EXTRA_DONT_USE
+    for vt in set(SYNTH_VTS + REPAIR_VTS):
+        if vt not in VT_TAG:
+            sys.exit(f"{vt} is no flavour of the platform")
+    order = ["M%d" % n for n in range(1, 10)]
+    platform_top = config["MAX_ROUTING_LAYER"][0]
+    for level, layers in LEVEL_LAYERS.items():
+        if order.index(layers["signal"][1]) > order.index(platform_top):
+            sys.exit(f"{level}: signal layers above the platform's {platform_top}")
+
+    # Liberty by corner and flavour
+    libs = {}
+    for corner, prefix in CORNERS.items():
+        templates = config[f"{prefix}_NLDM_LIB_FILES_T"]
+        for vt, tag in VT_TAG.items():
+            files = [t.replace("$(LIB_DIR)", lib_dir).replace("PLACEHOLDER", tag) for t in templates]
+            missing = [f for f in files if not os.path.exists(f)]
+            if missing:
+                sys.exit(f"missing Liberty: {missing}")
+            # The sequential cells first, so that the session's units are the kit's
+            files.sort(key=lambda f: "_SEQ_" not in f)
+            libs[corner, vt] = files
+
+    cell_lefs = {vt: os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for vt, tag in VT_TAG.items()}
+    macro_lefs = [os.path.join(PLATFORM, "lef", f"{name}.lef") for name in MACROS]
+    macro_libs = [os.path.join(lib_dir, f"{name}.lib") for name in MACROS]
+    tech_lef = config["TECH_LEF"][0].replace("$(PLATFORM_DIR)", PLATFORM)
+    for path in [tech_lef, *cell_lefs.values(), *macro_lefs, *macro_libs]:
+        if not os.path.exists(path):
+            sys.exit(f"missing {path}")
+
+    primary = VT_TAG[SYNTH_VTS[0]]
+    out = []
+    emit = out.append
+    emit("# ASAP7 set-up, written by flow/tech/build_tech.py from the platform in place")
+    emit(f"set tech_platform {PLATFORM}")
+    emit(f"set tech_lef {tech_lef}")
+    emit("array set tech_cell_lef {" + " ".join(f"{vt} {p}" for vt, p in cell_lefs.items()) + "}")
+    emit(f"set tech_macro_lefs {tcl_list(macro_lefs)}")
+    emit(f"set tech_macro_libs {tcl_list(macro_libs)}")
+    emit(f"set tech_macros {tcl_list(MACROS)}")
+    emit("")
+    emit("# Vt flavours: name, cell suffix")
+    emit("array set tech_vt_tag {" + " ".join(f"{vt} {tag}" for vt, tag in VT_TAG.items()) + "}")
+    emit(f"set tech_synth_vts {tcl_list(SYNTH_VTS)}")
+    emit(f"set tech_repair_vts {tcl_list(REPAIR_VTS)}")
+    emit("")
+    emit("# Liberty by corner and flavour, sequential cells first")
+    for (corner, vt), files in libs.items():
+        emit(f"set tech_libs({corner},{vt}) {tcl_list(files)}")
+    emit("")
+    emit("# Cells kept out of mapping and repair: the platform's list, then ours")
+    emit(f"set tech_dont_use {tcl_list(dont_use)}")
+    emit("")
+    emit("set tech_site asap7sc7p5t")
+    emit("set tech_row_height 0.270")
+    emit("set tech_site_width 0.054")
+    emit(f"set tech_tap_cell TAPCELL_ASAP7_75t_{primary}")
+    emit("set tech_tap_distance 25")
+    emit(f"set tech_tie_hi {{TIEHIx1_ASAP7_75t_{primary} H}}")
+    emit(f"set tech_tie_lo {{TIELOx1_ASAP7_75t_{primary} L}}")
+    emit(f"set tech_min_buffer {{BUFx2_ASAP7_75t_{primary} A Y}}")
+    emit(f"set tech_fill_cells {tcl_list([c + primary for c in config['FILL_CELLS_T']])}")
+    emit(f"set tech_make_tracks {config['MAKE_TRACKS'][0].replace('$(PLATFORM_DIR)', PLATFORM)}")
+    emit("")
+    emit("# Routing layers by level")
+    for level, layers in LEVEL_LAYERS.items():
+        emit(f"set tech_signal_layers({level}) {layers['signal'][0]}-{layers['signal'][1]}")
+        emit(f"set tech_clock_layers({level}) {layers['clock'][0]}-{layers['clock'][1]}")
+        emit(f"set tech_top_layer({level}) {layers['signal'][1]}")
+        emit(f"set tech_supply_layer({level}) {layers['supply']}")
+    emit("")
+    emit("# Repair margins in ps, first guesses")
+    for stage, value in SETUP_MARGIN.items():
+        emit(f"set tech_setup_margin({stage}) {value}")
+    for stage, value in HOLD_MARGIN.items():
+        emit(f"set tech_hold_margin({stage}) {value}")
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "asap7.tcl"), "w") as handle:
+        handle.write("\n".join(out) + "\n")
+
+    # Pre-route RC, sourced after the libraries are read
+    layers, vias, wires = rc_figures(os.path.join(PLATFORM, "setRC.tcl"))
+    rules = os.path.join(PLATFORM, "rcx_patterns.rules")
+    rc = ["# Pre-route RC in kohm/um and fF/um, written by flow/tech/build_tech.py"]
+    rc.append("# M1 to M7 and V1 to V8: the platform's setRC.tcl (its correlation on aes, cva6, ibex, riscv32i)")
+    for layer, (resistance, capacitance) in layers.items():
+        rc.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6e} -capacitance {capacitance:.6e}")
+    rc.append("# M8 and M9 carry only the supply mesh: resistance of the OpenRCX rules, zero spacing")
+    for number in (8, 9):
+        rc.append(f"set_layer_rc -layer M{number} -resistance {rcx_resistance(rules, number):.6e}")
+    for via, resistance in vias.items():
+        rc.append(f"set_layer_rc -via {via} -resistance {resistance:.6e}")
+    rc.append("# Signal wires: the platform's average over its layers")
+    rc.append("set_wire_rc -signal -resistance {:.6e} -capacitance {:.6e}".format(*wires["signal"]))
+    rc.append("# Clock wires run on M5, not at the platform's 51 ohm/um average")
+    rc.append("set_wire_rc -clock -resistance {:.6e} -capacitance {:.6e}".format(*layers["M5"]))
+    with open(os.path.join(args.out, "rc.tcl"), "w") as handle:
+        handle.write("\n".join(rc) + "\n")
+    print(f"tech: wrote {args.out}/asap7.tcl and rc.tcl")
+
+
+if __name__ == "__main__":
+    main()
