@@ -20,7 +20,7 @@ LOGS     := $(LEVEL_DIR)/logs
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .DELETE_ON_ERROR:
-.PHONY: all ci tech synth floorplan place report abstract ci-place check-floorplan \
+.PHONY: all ci test tech synth floorplan place report abstract ci-place check-floorplan \
         test-check-floorplan metrics clean FORCE
 all: place
 
@@ -111,6 +111,10 @@ test-check-floorplan: $(LEVEL_DIR)/3_place.odb
 	@grep -q "FAIL pin_sides.*in_data\[0\] on east" $(LOGS)/check_floorplan_bad.log && \
 	    grep -q "FAIL macros.*in R0, wants MY" $(LOGS)/check_floorplan_bad.log && \
 	    echo "test-check-floorplan: 1 passed, 0 failed"
+
+# Every check that CI runs, with a count of passed and failed steps
+test:
+	bash scripts/ci.sh
 
 # Continuous integration: the copy's placement gates
 ci:
