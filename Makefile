@@ -51,9 +51,18 @@ $(TECH) &: $(TECH_DIR)/.hash
 $(TECH_DIR)/.hash: $(TECH_INPUTS) FORCE
 	@$(STAMP) $@ $(TECH_INPUTS)
 
+# Views of the hardened blocks inside this level. Each is rebuilt first by
+# its own level's make, which redoes only what changed in that level.
+BLOCK_VIEWS := $(foreach block,$(BLACKBOXES),build/$(block)/abstract/$(block).lef \
+    $(foreach corner,SS TT FF,build/$(block)/abstract/$(block)_$(corner).lib))
+ifneq ($(BLOCK_VIEWS),)
+$(BLOCK_VIEWS) &: FORCE
+	@for block in $(BLACKBOXES); do $(MAKE) --no-print-directory abstract LEVEL=$$block || exit 1; done
+endif
+
 # Inputs of every OpenROAD stage
 COMMON := flow/common.tcl flow/$(LEVEL)/settings.tcl $(TECH) \
-          $(wildcard constraints/$(LEVEL)*.sdc)
+          $(wildcard constraints/$(LEVEL)*.sdc) $(BLOCK_VIEWS)
 
 # Stages
 $(eval $(call stage,1_synth,1_synth.v,$(YOSYS) -c flow/synth.tcl,\
@@ -101,16 +110,24 @@ check-floorplan: $(LEVEL_DIR)/3_place.odb
 	$(call run,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
 	@grep "^check_floorplan:" $(LOGS)/check_floorplan.log
 
-# The check must reject a copy with a pin moved and an SRAM turned
+# The check must reject a bad copy of the placed level, with each of the
+# level's expected failures among its lines. The copy's case moves a pin and
+# turns an SRAM, the top's swaps two copies, mirrors one and moves a pin.
 BAD_DEF := $(LEVEL_DIR)/tests/bad_floorplan.def
+BAD_CASE_cr_slice := tests/cases/floorplan_bad.tcl
+BAD_FAILS_cr_slice := "FAIL pin_sides.*in_data\[0\] on east" "FAIL macros.*in R0, wants MY"
+BAD_CASE_cr_top := tests/cases/floorplan_bad_top.tcl
+BAD_FAILS_cr_top := "FAIL copies.*u_slice3 not east of u_slice2" "FAIL copies.*u_slice5 in MY, wants R0" \
+    "FAIL pin_sides.*eq_data\[0\] on west"
 test-check-floorplan: $(LEVEL_DIR)/3_place.odb
-	$(call run,floorplan_bad,$(OPENROAD) tests/cases/floorplan_bad.tcl)
+	$(call run,floorplan_bad,$(OPENROAD) $(BAD_CASE_$(LEVEL)))
 	@if CHECK_DEF=$(BAD_DEF) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	    echo "test-check-floorplan: the check passed a bad floorplan"; exit 1; fi
 	@grep "FAIL" $(LOGS)/check_floorplan_bad.log
-	@grep -q "FAIL pin_sides.*in_data\[0\] on east" $(LOGS)/check_floorplan_bad.log && \
-	    grep -q "FAIL macros.*in R0, wants MY" $(LOGS)/check_floorplan_bad.log && \
-	    echo "test-check-floorplan: 1 passed, 0 failed"
+	@for pattern in $(BAD_FAILS_$(LEVEL)); do \
+	    grep -q "$$pattern" $(LOGS)/check_floorplan_bad.log || { \
+	        echo "test-check-floorplan: no line matches '$$pattern'"; exit 1; }; done
+	@echo "test-check-floorplan: 1 passed, 0 failed"
 
 # Every check that CI runs, with a count of passed and failed steps
 test:
@@ -125,5 +142,7 @@ metrics:
 
 clean:
 	rm -rf $(LEVEL_DIR)
+
+include flow/route.mk
 
 FORCE:

@@ -21,12 +21,22 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
 }
 close $handle
 
+# Sum the rows, which leave out macros' halos and hardened blocks, and the
+# share of them that cells and taps take
+set row_area 0.0
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set figures [area_figures]
+set row_utilization [expr {([dict get $figures cell_area] + [dict get $figures tap_area]) / $row_area}]
+
 # Count failing endpoints, and those inside the margin kept for the tree
 set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
 set short [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $tech_setup_margin(place)]]
 record_metrics 3_place [dict create failing_endpoints $failing endpoints_under_margin $short \
-    margin_ps $tech_setup_margin(place)]
+    margin_ps $tech_setup_margin(place) row_area_um2 [format %.1f $row_area] row_utilization $row_utilization]
 
 # Draw the placed block, about 800 pixels along its longer side
 set die [[ord::get_db_block] getDieArea]

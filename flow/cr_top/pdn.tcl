@@ -1,0 +1,45 @@
+# cr_top power grid
+source flow/common.tcl
+read_db $level_dir/2_1_floorplan.odb
+
+# Connect every cell's and copy's supply pins
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Draw straps of both rails on a layer, each rail once a pitch and the two
+# half a pitch apart
+proc add_straps {layer width pitch} {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
+        -pitch $pitch -offset [expr {$pitch / 4}] -extend_to_boundary
+}
+
+# Draw rails on M1 and M2, straps on M5 over the top's own rows, straps on
+# M6 and M7 over everything, and the mesh on M8 and M9, which holds the pins
+define_pdn_grid -name core -voltage_domains CORE -pins [lindex $mesh_layers end]
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_straps $row_strap_layer $row_strap_width $row_strap_pitch
+foreach layer $copy_strap_layers { add_straps $layer $copy_strap_width $copy_strap_pitch }
+foreach layer $mesh_layers { add_straps $layer $mesh_width $mesh_pitch }
+
+# Connect each layer to the next one up
+set stack [concat M1 M2 $row_strap_layer $copy_strap_layers $mesh_layers]
+foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+    set pitch_args {}
+    if {[info exists via_cut_pitch($lower)]} { set pitch_args [list -cut_pitch $via_cut_pitch($lower)] }
+    add_pdn_connect -grid core -layers [list $lower $upper] {*}$pitch_args
+}
+
+# Join the copies' M5 supply pins to the M6 straps that cross them
+define_pdn_grid -name copies -voltage_domains CORE -macro -cells $copy_master \
+    -halo [lrepeat 4 $copy_halo]
+add_pdn_connect -grid copies -layers [list $row_strap_layer [lindex $copy_strap_layers 0]]
+
+pdngen
+
+# Stop on a grid island or a copy off the grid. Cells are judged once legal.
+foreach net {VDD VSS} { check_power_grid -net $net -floorplanning }
+
+save_stage 2_floorplan

@@ -1,0 +1,46 @@
+# cr_top settings
+
+# Copy views from the abstract of the placed cr_slice
+set copy_master cr_slice
+set copy_views build/cr_slice/abstract
+set block_lefs [list $copy_views/cr_slice.lef]
+set block_libs [dict create \
+    SS [list $copy_views/cr_slice_SS.lib] \
+    TT [list $copy_views/cr_slice_TT.lib] \
+    FF [list $copy_views/cr_slice_FF.lib]]
+
+# Floorplan, um. Every size is snapped to the grid that keeps the copies on
+# the rows and their pins on the top's tracks.
+set copy_count 8
+set west_margin 20.0
+set channel_width 10.0
+set channel_limit 12.0
+set column_width 70.0
+set column_after 3
+set strip_height 6.0
+set copy_halo 1.08
+set core_margin 0.27
+set tap_distance 25
+
+# Gap between the north and south centre pins, um
+set centre_gap 1.0
+
+# Power grid: rails, straps in the top's own rows, straps down to the
+# copies' M5 supply pins, and the supply mesh
+set rail_width 0.018
+set row_strap_layer M5
+set row_strap_width 0.12
+set row_strap_pitch 2.16
+set copy_strap_layers {M6 M7}
+set copy_strap_width 0.544
+set copy_strap_pitch 4.0
+set mesh_layers {M8 M9}
+set mesh_width 1.6
+set mesh_pitch 8.0
+
+# Via pitch of the straps' cut arrays, which the default arrays break on
+# V6 spacing and on M8 to M9
+array set via_cut_pitch {M6 0.078 M8 0.114}
+
+# Placement
+set place_density 0.60

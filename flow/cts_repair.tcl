@@ -1,0 +1,21 @@
+# Timing repair after the tree
+source flow/corners.tcl
+open_corners 4_1_cts 1
+estimate_parasitics -placement
+puts "repair: before, [slack_summary]"
+
+# Repair setup with the tree's margin, then hold at both corners. The SRAM
+# inputs need about 50 ps each, which the strips beside the pin edges hold.
+repair_timing -setup -setup_margin $tech_setup_margin(cts) -verbose
+repair_timing -hold -hold_margin $tech_hold_margin(cts) -verbose
+
+# Legalize the new cells and join them to the supply
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+puts "repair: after, [slack_summary]"
+record_metrics 4_2_repair
+save_stage 4_cts

@@ -1,0 +1,37 @@
+# Clock tree and routing
+
+# Pin these stages to six cores, and give OpenROAD as many threads
+STAGE_CPUS ?= 9-14
+export STAGE_THREADS ?= 6
+PINNED := taskset -c $(STAGE_CPUS) $(OPENROAD)
+
+.PHONY: cts grt route final
+
+# Stages
+$(eval $(call stage,4_1_cts,4_1_cts.odb,$(PINNED) flow/cts.tcl,\
+    $(LEVEL_DIR)/3_place.odb flow/cts.tcl flow/corners.tcl $(COMMON)))
+$(eval $(call stage,4_2_repair,4_cts.odb,$(PINNED) flow/cts_repair.tcl,\
+    $(LEVEL_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/corners.tcl $(COMMON)))
+$(eval $(call stage,4_3_report,reports/4_cts_timing.rpt,$(PINNED) flow/report_cts.tcl,\
+    $(LEVEL_DIR)/4_cts.odb flow/report_cts.tcl flow/corners.tcl $(COMMON)))
+$(eval $(call stage,5_1_grt,5_1_grt.odb,$(PINNED) flow/route_global.tcl,\
+    $(LEVEL_DIR)/4_cts.odb flow/route_global.tcl flow/corners.tcl flow/heatmap_png.py $(COMMON)))
+$(eval $(call stage,5_2_route,5_2_route.odb,$(PINNED) flow/route_detail.tcl,\
+    $(LEVEL_DIR)/5_1_grt.odb flow/route_detail.tcl flow/corners.tcl $(COMMON)))
+$(eval $(call stage,6_final,6_final.odb,$(PINNED) flow/route_final.tcl,\
+    $(LEVEL_DIR)/5_2_route.odb flow/route_final.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON)))
+
+cts: $(LEVEL_DIR)/reports/4_cts_timing.rpt
+	@cat $(LEVEL_DIR)/reports/4_cts.metrics
+
+grt: $(LEVEL_DIR)/5_1_grt.odb
+	@sed -n '/GRT-0096/,/^Total/p' $(LOGS)/5_1_grt.log | tail -n 10
+	@cat $(LEVEL_DIR)/reports/5_1_grt.metrics
+
+route: $(LEVEL_DIR)/5_2_route.odb
+	@grep -h "^drt:" $(LOGS)/5_2_route.log
+	@cat $(LEVEL_DIR)/reports/5_2_route.metrics
+
+final: $(LEVEL_DIR)/6_final.odb
+	@grep -h "^final:" $(LOGS)/6_final.log
+	@cat $(LEVEL_DIR)/reports/6_final.metrics
