@@ -1,3 +1,14 @@
 # cr_top, functional timing with scan_en left free for the flow
 set cr_mode flow
 source constraints/cr_top.sdc
+
+# Give paths from scan_en ten cycles, and keep their hold check on the launch
+# edge. scan_en switches only in scan shift, whose clock is 10 ns, and the
+# func sign-off holds it at 0 by case analysis while shift times it at 10 ns.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# Hold every net to the kit's 320 ps slew limit, copy inputs included. The
+# copies' Liberty sets no limit on their pins, so repair would otherwise leave
+# long links into them unbuffered.
+set_max_transition 320 [current_design]

@@ -62,10 +62,12 @@ central column of 70 um between copies 3 and 4 holds the frequency estimator, th
 unwrap and the ring node, so no copy is more than about 450 um from it. Strips of 6 um along
 the north and south edges hold the port buffers and the clock trunk, and a west margin of
 20 um holds the buffers and retiming registers of the ring, export, reset and scan ports.
-The die is then about 20 + 8 x 100 + 6 x 10 + 70 = 950 um wide and 12 um taller than a copy.
+An east strip of one channel width gives the router a way into copy 7's east pins. On the
+placement grid the die is 19.872 + 8 x 104.328 + 6 x 10.152 + 70.2 + 10.152 = 995.76 um wide
+and 175.5 um high, two 6.48 um strips taller than a copy.
 
-Each of the north and south edges carries 1,026 pins in about 950 um, a pitch of about
-0.93 um. The pins of copy p's lanes lie above and below copy p, so every data wire crosses
+Each of the north and south edges carries 1,026 pins in about 1,000 um, a pitch of about
+0.97 um. The pins of copy p's lanes lie above and below copy p, so every data wire crosses
 only the 6 um strip. The top routes M1 to M7 in the channels and strips and M6 and M7 over the
 copies, and places repeaters only in the channels, strips and margin.
 

@@ -8,7 +8,7 @@ sizes in the floorplan description.
 Placement and supply
 --------------------
 
-``cr_top`` is a rectangle of about 950 um by the copy's height plus 12 um. Its input pins
+``cr_top`` is a rectangle of 995.76 by 175.5 um. Its input pins
 are on the north edge in lane order from west to east, its output pins on the south edge in
 the same order, and the ring, frequency-export, reset and scan pins on the west edge. Place
 the equalizer north of the block and the demapper south of it, so that the 2,048 data wires

@@ -44,3 +44,39 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 47,538
      - 6,130
      - 42.7%
+   * - r03
+     - cr_slice
+     - ae315db
+     - global route
+     - +6.1
+     - 0
+     - +7.2 (FF)
+     - 0
+     - not routed
+     - 49,892
+     - 6,393
+     - 44.4%
+   * - r03a
+     - cr_top
+     - ae315db (no setup repair at placement)
+     - placement
+     - -171.5
+     - -5,841
+     - not run
+     - not routed
+     - not routed
+     - 8,110 of its own
+     - 965
+     - 4.0% of its rows
+   * - r04
+     - cr_top
+     - r04's placement changes on ae315db, stitch of ae315db
+     - placement
+     - +21.4
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 8,418 of its own
+     - 1,009
+     - 4.1% of its rows

@@ -40,8 +40,7 @@ foreach entry $found {
 verdict copies [expr {![llength $wrong]}] "[llength $copies] copies [lrange $wrong 0 4]"
 
 # Check spacing: west margin, channels, the central column after copy 3,
-# the last copy on the east edge, and a strip of the planned height on the
-# north and south
+# the east strip, and a strip of the planned height on the north and south
 set wrong {}
 set figures {}
 if {[llength $copies] == $copy_count} {
@@ -58,7 +57,8 @@ if {[llength $copies] == $copy_count} {
             lappend wrong "channel of $gap um after copy $lane"
         }
     }
-    if {[$last xMax] != [$die xMax]} { lappend wrong "last copy [um [expr {[$die xMax] - [$last xMax]}]] um from the east edge" }
+    set east [um [expr {[$die xMax] - [$last xMax]}]]
+    if {$east < $east_strip_width || $east > $channel_limit} { lappend wrong "east strip $east um" }
     foreach side {south north} strip [list [expr {[$first yMin] - [$die yMin]}] [expr {[$die yMax] - [$first yMax]}]] {
         if {abs([um $strip] - $strip_height) > $about * $strip_height} { lappend wrong "$side strip [um $strip] um" }
     }

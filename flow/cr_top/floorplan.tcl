@@ -55,8 +55,9 @@ foreach name [dict keys $pin_layers] {
 puts "floorplan: copy pins on [lsort [dict keys $pin_layers]], origins on a [um $step_x] x [um $step_y] um grid"
 
 # Lay the copies out west to east: margin, channels, the central column
-# after copy 3, and copy 7 flush with the east edge. Channels and column are
-# rounded up, so that none is narrower than planned.
+# after copy 3, and an east strip. Channels, column and strip are rounded
+# up, so that none is narrower than planned. The strip leaves the last
+# copy's east pins, which lie under its M1 to M5 blockage, reachable.
 set copy_width [$master getWidth]
 set copy_height [$master getHeight]
 set x [snap [dbu $west_margin] $step_x]
@@ -71,13 +72,14 @@ for {set lane 0} {$lane < $copy_count} {incr lane} {
     lappend gaps [expr {$next - $x}]
     set x $next
 }
-set die_width $x
+set east_strip [expr {[snap_up [expr {$x + [dbu $east_strip_width]}] $step_x] - $x}]
+set die_width [expr {$x + $east_strip}]
 set strip [snap [dbu $strip_height] $step_y]
 set copy_y $strip
 set die_height [expr {2 * $strip + $copy_height}]
 set channels [lreplace $gaps $column_after $column_after]
 set channel_text [join [lmap gap [lsort -unique $channels] { format "%d x %s" [llength [lsearch -all $channels $gap]] [um $gap] }] { + }]
-puts "floorplan: width [um [lindex $origins 0]] + $copy_count x [um $copy_width] + $channel_text + [um [lindex $gaps $column_after]] = [um $die_width] um"
+puts "floorplan: width [um [lindex $origins 0]] + $copy_count x [um $copy_width] + $channel_text + [um [lindex $gaps $column_after]] + [um $east_strip] = [um $die_width] um"
 puts "floorplan: height [um $strip] + [um $copy_height] + [um $strip] = [um $die_height] um"
 
 # Initialize die, core and rows. The core stands in from the die by a row,
@@ -144,6 +146,19 @@ tapcell -distance $tap_distance \
     -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell \
     -halo_width_x $copy_halo -halo_width_y $copy_halo
 
+# Block global placement softly in the channels, so that the top's logic
+# gathers in the central column and the strips instead of piling up in one
+# 10 um channel. Repair buffers and legalization may still use them.
+set channel_count 0
+for {set lane 0} {$lane < $copy_count - 1} {incr lane} {
+    if {$lane == $column_after} continue
+    set channel_west [expr {[lindex $origins $lane] + $copy_width}]
+    set blockage [odb::dbBlockage_create $block $channel_west $copy_y [lindex $origins [expr {$lane + 1}]] [expr {$copy_y + $copy_height}]]
+    $blockage setSoft
+    incr channel_count
+}
+puts "floorplan: soft placement blockages in $channel_count channels"
+
 # Swap flops for their scan twins before placement judges timing
 source flow/scan_swap.tcl
 
@@ -161,5 +176,6 @@ puts "floorplan: rows for the top's own cells [format %.1f $row_area] um2"
 
 record_metrics 2_1_floorplan [dict create die_width_um [um $die_width] die_height_um [um $die_height] \
     channels_um [join [lmap gap $channels { um $gap }] ,] column_um [um [lindex $gaps $column_after]] \
+    east_strip_um [um $east_strip] \
     row_area_um2 [format %.1f $row_area]]
 save_stage 2_1_floorplan

@@ -18,6 +18,7 @@ set channel_limit 12.0
 set column_width 70.0
 set column_after 3
 set strip_height 6.0
+set east_strip_width 10.0
 set copy_halo 1.08
 set core_margin 0.27
 set tap_distance 25
@@ -42,5 +43,6 @@ set mesh_pitch 8.0
 # V6 spacing and on M8 to M9
 array set via_cut_pitch {M6 0.078 M8 0.114}
 
-# Placement
+# Placement, with setup repair after the electrical repair
 set place_density 0.60
+set place_repair_setup 1
