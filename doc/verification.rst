@@ -1,0 +1,97 @@
+Verification
+============
+
+The block is verified against the bit-exact reference model ``model/cr_model.py``, which was
+written from the specification by an engineer who did not write the RTL. The top-level
+testbench ``tb/cr_top_tb.sv`` was written from the specification by a third engineer, without
+reading the RTL.
+
+Reference model
+---------------
+
+``python3 -m pytest model/test_model.py`` checks the model against the specification's own
+claims: the table symmetries, the CORDIC accuracy (within one unit for every symbol of
+magnitude 64 or more at ``PHASE_W`` 8 and 10, exact on the diagonals), a clean word passing
+unchanged, the loop settling at constant offsets, the 13-cycle loop delay, phases exactly
+64·f apart across bubbles, no bias near 0.1 turn per symbol with noise, and that every
+committed case equals what the generator writes.
+
+Testbench runs
+--------------
+
+Every run checks every output in every cycle against the case file that the model wrote, or,
+in the ring and reset runs, against the bench's own predictor. All twelve runs together take
+about 3 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+     - review cases
+   * - ``workload``
+     - QPSK with frequency offset, laser phase noise and noise; measures 64 symbols per cycle
+       over the steady state and gives the activity for power
+     -
+   * - ``clean``
+     - zero offset, no noise: ``dm_data`` equals ``eq_data``
+     - R1
+   * - ``offsets``
+     - constant offsets across the pull-in range, with a noisy segment near 0.1 turn per symbol
+     - R2, S1
+   * - ``freq_step``
+     - a frequency step; the bench measures the loop delay (13 cycles) from the outputs
+     - R4
+   * - ``block_step``
+     - a phase step inside each block position in turn
+     - R3, A1
+   * - ``bubbles``
+     - bubbles of 1 and 20 cycles at f = 0x0100 and 0x0200, and a bubble after a slip in block 7
+     - R6, R8, S4
+   * - ``reset_mid``
+     - ``rst_n`` pulses of 16 cycles in mid-traffic, a word in the first accepted cycle
+     - R7, R8
+   * - ``slip``
+     - cycle slips, one in block 7
+     -
+   * - ``full_scale``
+     - full-scale symbols turned by 1/8 turn, where the ninth bit matters
+     - S2
+   * - ``ring``
+     - reads and writes to two nodes in a row, passing and short frames, a ring reset in
+       mid-frame
+     - R5, S3
+   * - ``resets``, ``resets +seed=2``
+     - each reset alone and both together at the minimum lengths, accesses in the first cycle
+       after each reset, resets after an even and an odd number of writes, ``ring_rst_n``
+       across a configuration transfer, status reads while the clk domain is in reset
+     - R7, R9, S3, S4
+
+Mutants
+-------
+
+Sign-off's mutant check passes with 28 of 30 mutants caught over all modules and 20 of 20 in
+control logic (run of commit dedcb21). The two survivors were read and not answered by a new
+test:
+
+* ``rtl/cr_multiplier.sv`` line 39, the AND of the Booth window's two low bits stuck at 0.
+  For the window 111 the mutant marks the digit negative with a magnitude of zero, and the
+  complement of zero plus the correction bit is zero again, so the product is unchanged. The
+  mutant is equivalent by this reasoning; the check's prover did not decide it in its time.
+* ``rtl/cr_status_crossing.sv`` line 80, the request reset to 1 instead of 0. The snapshot
+  request then rises one ring cycle earlier after a reset. The specification allows a
+  snapshot to be up to about 100 ns old, so no test of the specified behaviour can tell the
+  two apart.
+
+Known gaps
+----------
+
+* ``SLIP_COUNT`` saturating at 0xFFFF is not reached by any run (it needs about 65,000 slip
+  words).
+* The loop filter's clamp at +8191 is not reached by any case.
+* The four-state simulation in Icarus, in which no control output may be unknown after reset,
+  has not run on the whole block: Icarus 13 rejects the variable array index inside the
+  ``always_comb`` loop of ``rtl/cr_unwrap.sv``. The copy alone passed a four-state run in
+  Icarus during unit testing, outside the repository.
+* Coverage has not been measured yet.
+* The gate-level runs of sign-off (``gatesim``) have not been run.
