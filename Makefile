@@ -75,7 +75,7 @@ $(eval $(call stage,2_2_pdn,2_floorplan.odb,$(OPENROAD) flow/$(LEVEL)/pdn.tcl,\
 $(eval $(call stage,3_1_gplace,3_1_gplace.odb,$(OPENROAD) flow/place_global.tcl,\
     $(LEVEL_DIR)/2_floorplan.odb flow/place_global.tcl $(COMMON)))
 $(eval $(call stage,3_2_stitch,3_2_stitch.odb,$(OPENROAD) flow/scan_stitch.tcl,\
-    $(LEVEL_DIR)/3_1_gplace.odb flow/scan_stitch.tcl $(COMMON)))
+    $(LEVEL_DIR)/3_1_gplace.odb flow/scan_stitch.tcl flow/clock_port.tcl $(COMMON)))
 $(eval $(call stage,3_3_repair,3_3_repair.odb,$(OPENROAD) flow/place_repair.tcl,\
     $(LEVEL_DIR)/3_2_stitch.odb flow/place_repair.tcl $(COMMON)))
 $(eval $(call stage,3_4_detail,3_place.odb,$(OPENROAD) flow/place_detail.tcl,\

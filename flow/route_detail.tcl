@@ -17,17 +17,13 @@ if {[corner_slack SS max] < $route_slack_floor || [corner_slack SS min] < $route
 # rails, and nothing goes above the level's top layer.
 set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
 set drc_report $reports/5_2_route_drc.rpt
+file delete {*}[glob -nocomplain $drc_report*]
 set start [clock seconds]
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 set runtime [expr {[clock seconds] - $start}]
 
 # Count the violations left, the antenna rule breaks and the open nets
-set violations 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
+set violations [drt::detailed_route_num_drvs]
 set antenna_report $reports/5_2_route_antennas.rpt
 set antenna_nets [check_antennas -report_file $antenna_report]
 set open_nets 0
@@ -36,19 +32,9 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { incr open_nets }
 }
 
-# Sum the routed wire
-set total 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    incr total [$wire getLength]
-}
-
-puts [format "drt: %d violations, %d antenna nets, %d open nets, %.0f um of wire, %d s" \
-    $violations $antenna_nets $open_nets [um $total] $runtime]
+puts [format "drt: %d violations, %d antenna nets, %d open nets, %d s on %d threads" \
+    $violations $antenna_nets $open_nets $runtime [ord::thread_count]]
 record_metrics 5_2_route [dict create drc_violations $violations antenna_nets $antenna_nets \
-    open_nets $open_nets wire_um [format %.0f [um $total]] route_seconds $runtime \
-    threads [ord::thread_count]]
+    open_nets $open_nets route_seconds $runtime threads [ord::thread_count]]
 save_stage 5_2_route
 if {$open_nets} { error "drt: $open_nets nets without wires" }

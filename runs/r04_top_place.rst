@@ -97,6 +97,22 @@ other path there is +33.5 ps.
 The layout picture is ``cr_top_place.png``. The copies are dark red, taps grey, logic blue,
 buffers amber, registers green, and the registers of the frequency loop, NCO and unwrap red.
 
+Top-level scan stitch
+---------------------
+
+The copy's stitch of r05 was first run on the top as it stood and ended every chain on
+the east end of its band, up to 750 um from its ``scan_out`` pin, so all four failing
+endpoints were ``scan_out`` ports (-147.7 ps). The stitch now takes each chain out of the
+last copy's ``scan_out[k]`` and walks the top's own 656 flops of ``clk`` from east to west
+in eight bands, moving any synchronizer stage off the end, so every chain ends in the west
+margin beside its pin. The 145 flops of the ring node run on ``ring_clk``, and a chain keeps
+to one clock, so they are left out of the chains for now: they need a chain of their own or
+a lockup latch. With the stitch the placed top reads::
+
+    cells 8546   wns_ps 20.3   tns_ps 0.0000   failing_endpoints 0
+    check_floorplan: PASS scan_chains 656 flops in chains, 145 of other clocks unchained
+    check_floorplan: PASS copy_chains 64 copy scan inputs linked
+
 Not checked
 -----------
 

@@ -70,13 +70,25 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 4.0% of its rows
    * - r04
      - cr_top
-     - r04's placement changes on ae315db, stitch of ae315db
+     - the commit that adds the top's stitch
      - placement
-     - +21.4
+     - +20.3
      - 0
      - not run
      - not routed
      - not routed
-     - 8,418 of its own
+     - 8,546 of its own
      - 1,009
      - 4.1% of its rows
+   * - r05
+     - cr_slice
+     - the commit that adds this row (scan stitch, detailed route, fill)
+     - detailed route, fill, extraction
+     - +32.3 (extracted)
+     - 0
+     - +2.2 (FF, extracted)
+     - 0
+     - 0 (router)
+     - 50,257
+     - 6,421
+     - 44.5%

@@ -115,7 +115,15 @@ foreach inst $flops {
 verdict scan_swap [expr {[llength $flops] && ![llength $plain] && ![llength $loose]}] \
     "[llength $flops] scan flops, [llength $plain] unswapped, [llength $loose] with SE not from scan_en"
 
-# Check chains once stitched: SI from the QN before, or from scan_in
+# Check chains once stitched: SI from the QN before, or from scan_in. Only
+# flops of clk are chained; those of other clocks are counted apart.
+source flow/clock_port.tcl
+set clk_flops {}
+set other_clock {}
+foreach inst $flops {
+    if {[clock_port [$inst findITerm CLK]] eq "clk"} { lappend clk_flops $inst } else { lappend other_clock [$inst getName] }
+}
+set flops $clk_flops
 set own 0
 set after {}
 foreach inst $flops {
@@ -129,11 +137,18 @@ foreach inst $flops {
 if {$own == [llength $flops]} {
     verdict scan_chains 1 "not stitched yet, every flop shifts from its own QN"
 } else {
+    # At the top, the chains come out of the last copy into the top's own flops
+    set last_copy ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "cr_slice"} continue
+        if {$last_copy eq "" || [$inst getName] > $last_copy} { set last_copy [$inst getName] }
+    }
     set chained 0
     set broken {}
     foreach bterm [$block getBTerms] {
         if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
         set at [list port [$bterm getName]]
+        if {$last_copy ne ""} { set at [list pin "$last_copy/scan_out\[$chain\]"] }
         set length 0
         while {[dict exists $after $at]} {
             set next [dict get $after $at]
@@ -146,7 +161,8 @@ if {$own == [llength $flops]} {
         incr chained $length
     }
     if {$chained + $own != [llength $flops] || $own} { lappend broken "[expr {[llength $flops] - $chained}] flops in no chain" }
-    verdict scan_chains [expr {![llength $broken]}] "$chained flops in chains [lrange $broken 0 4]"
+    verdict scan_chains [expr {![llength $broken]}] \
+        "$chained flops in chains, [llength $other_clock] of other clocks unchained [lrange $broken 0 4]"
 }
 
 puts "check_floorplan: $passed passed, $failed failed"
