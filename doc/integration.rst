@@ -49,7 +49,10 @@ Scan
 
 In scan shift (``scan_en`` high) both clocks run at 10 ns. The eight chains enter on
 ``scan_in`` and leave on ``scan_out`` at the west edge. Each chain runs through the eight copies
-from west to east and ends in the top's own flip-flops.
+from west to east and ends in the top's own flip-flops of ``clk``. The ring node's
+flip-flops are not yet in a chain. Every link runs from a flip-flop's inverting output, so
+a chain inverts at every flip-flop; the chain order and polarity are written to
+``build/LEVEL/reports/scan_chains.rpt``.
 
 Views
 -----
