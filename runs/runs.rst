@@ -92,3 +92,15 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 50,257
      - 6,421
      - 44.5%
+   * - r06
+     - cr_slice
+     - r05's layout, sign-off's timing group
+     - sign-off timing
+     - +32.3 (SS)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 (router)
+     - 50,257
+     - 6,421
+     - 44.5%
