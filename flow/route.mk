@@ -5,7 +5,7 @@ STAGE_CPUS ?= 9-14
 export STAGE_THREADS ?= 6
 PINNED := taskset -c $(STAGE_CPUS) $(OPENROAD)
 
-.PHONY: cts grt route final
+.PHONY: cts grt route final gds
 
 # Stages
 $(eval $(call stage,4_1_cts,4_1_cts.odb,$(PINNED) flow/cts.tcl,\
@@ -21,6 +21,20 @@ $(eval $(call stage,5_2_route,5_2_route.odb,$(PINNED) flow/route_detail.tcl,\
 $(eval $(call stage,6_final,6_final.odb,$(PINNED) flow/route_final.tcl,\
     $(LEVEL_DIR)/5_2_route.odb flow/route_final.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON)))
 
+# GDS from the final DEF, with the kit's cells merged in as instances. The
+# DEF is written with the database, so this stage does not rebuild it.
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fake.*
+STREAM := taskset -c $(STAGE_CPUS) klayout -zz -rd in_def=$(LEVEL_DIR)/6_final.def \
+    -rd out_gds=$(LEVEL_DIR)/6_final.gds -rd top=$(LEVEL) -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+    -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -r flow/stream_gds.py
+$(eval $(call stage,6_gds,6_final.gds,$(STREAM),\
+    $(LEVEL_DIR)/6_final.def flow/stream_gds.py $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) $(GDS_CELLS),\
+    GDS_EMPTY=$(GDS_EMPTY)))
+
 cts: $(LEVEL_DIR)/reports/4_cts_timing.rpt
 	@cat $(LEVEL_DIR)/reports/4_cts.metrics
 
@@ -35,3 +49,6 @@ route: $(LEVEL_DIR)/5_2_route.odb
 final: $(LEVEL_DIR)/6_final.odb
 	@grep -h "^final:" $(LOGS)/6_final.log
 	@cat $(LEVEL_DIR)/reports/6_final.metrics
+
+gds: $(LEVEL_DIR)/6_final.gds
+	@grep -h "^stream_gds:" $(LOGS)/6_gds.log | grep -v merging

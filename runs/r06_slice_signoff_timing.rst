@@ -54,3 +54,44 @@ should hold a larger FF margin.
 
 Not run in this record: the rest of sign-off (function, logic, layout, decks), since there is
 no GDS yet; the top's timing, which needs its own tree and routing.
+
+Layout and decks
+----------------
+
+``make gds LEVEL=cr_slice`` then streamed the routed copy (``flow/stream_gds.py``, the
+platform's layer map and cell GDS read in place, the SRAM kept as an empty abstract), and
+sign-off's layout and deck checks ran on it::
+
+    signoff run signoff/cr_slice.toml --only placement,macros,grid,routing,antenna,drc,lvs -j 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - key figures
+   * - placement
+     - PASS 4 of 4
+     - check_placement clean, worst tap distance 12.42 um of 30
+   * - macros
+     - PASS 7 of 7
+     -
+   * - grid
+     - PASS 7 of 7
+     -
+   * - routing
+     - PASS 6 of 6
+     - 0 opens of 50,438 signal nets, 0 shorts, 0 router violations, nothing above M5
+   * - antenna
+     - N/A
+     - the kit has no antenna rules
+   * - lvs
+     - PASS 7 of 7
+     - 441 ports labelled, 0 shorts, 0 opens, 0 untied wells
+   * - drc
+     - PASS 3 of 3
+     - 0 violations of the 258 rules judged, on 38 of the die's 187 windows; 19,912 markers
+       in 11 rules that stock blocks also break are not judged
+
+Still not run on the copy: the function and logic groups on its netlists (gate-level runs,
+equivalence, structure, crossings), power and the drop, and the project checks.
