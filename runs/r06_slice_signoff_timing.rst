@@ -93,5 +93,7 @@ sign-off's layout and deck checks ran on it::
      - 0 violations of the 258 rules judged, on 38 of the die's 187 windows; 19,912 markers
        in 11 rules that stock blocks also break are not judged
 
-Still not run on the copy: the function and logic groups on its netlists (gate-level runs,
-equivalence, structure, crossings), power and the drop, and the project checks.
+On the same layout the size, structure and crossings checks pass (47,233 synthesized cells;
+structure after the two unread low bits of ``cor_block_phase`` were listed with their
+reason). Still not run on the copy: the gate-level runs, equivalence, power and the drop,
+and the project checks.

@@ -39,7 +39,7 @@ step model python3 -m pytest -q model/test_model.py
 
 # Function: lock, design, bench and mutants on the RTL
 step signoff-top-function signoff_step build/ci/top_function.log \
-    signoff/cr_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_function
+    signoff/cr_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function
 step signoff-slice-design signoff_step build/ci/slice_design.log \
     signoff/cr_slice.toml --only lock,design -j 4 --out build/signoff/ci_slice_design
 

@@ -82,3 +82,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["cor_block_phase[0]", "cor_block_phase[1]"]
+reason = "the block derotation looks up its table with the top PHASE_W bits of the unwrapped phase; the two low bits carry the unwrap's finer resolution on the interface and are not needed in the copy"
