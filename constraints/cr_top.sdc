@@ -36,10 +36,21 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set clk_inputs [get_ports {eq_data[*] eq_valid scan_en scan_in[*]}]
-set clk_outputs [get_ports {dm_data[*] dm_valid dm_slip fexp_freq[*] fexp_valid scan_out[*]}]
+
+# Scan chains: the last one holds the ring_clk flops, the others clk's
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+}
+set clk_scan_in [get_ports $clk_scan_in]
+set clk_scan_out [get_ports $clk_scan_out]
+set ring_inputs [get_ports [list ring_in_valid {ring_in_data[*]} "scan_in\[$ring_chain\]"]]
+set ring_outputs [get_ports [list ring_out_valid {ring_out_data[*]} "scan_out\[$ring_chain\]"]]
+set clk_inputs [concat [get_ports {eq_data[*] eq_valid scan_en}] $clk_scan_in]
+set clk_outputs [concat [get_ports {dm_data[*] dm_valid dm_slip fexp_freq[*] fexp_valid}] $clk_scan_out]
 
 if {$cr_mode eq "shift"} {
     # Scan shift, every port at 4 ns
@@ -51,9 +62,9 @@ if {$cr_mode eq "shift"} {
     set_output_delay {*}$outside -max 500 [get_ports {dm_data[*] dm_valid dm_slip}]
     set_output_delay {*}$outside -max 550 [get_ports {fexp_freq[*] fexp_valid}]
 
-    # Scan ports
-    set_input_delay {*}$outside -max 450 [get_ports {scan_in[*]}]
-    set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+    # Scan ports of clk
+    set_input_delay {*}$outside -max 450 $clk_scan_in
+    set_output_delay {*}$outside -max 500 $clk_scan_out
 
     # Scan enable switches only in scan shift, so the flow, which leaves it
     # free, gives it the whole cycle
@@ -66,18 +77,15 @@ if {$cr_mode eq "shift"} {
 set_input_delay {*}$outside -min 0 $clk_inputs
 set_output_delay {*}$outside -min 0 $clk_outputs
 
-# Register ring on ring_clk, 4 ns each way in every mode
+# Register ring and its scan chain on ring_clk, 4 ns each way in every mode
 set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# Asynchronous resets, each into a two-flop synchronizer. The input delays
-# only anchor the paths, and the bound below times them.
-set_input_delay {*}$outside -max 450 [get_ports rst_n]
-set_input_delay {*}$ring_outside -max 450 [get_ports ring_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+# Asynchronous resets, each into a two-flop synchronizer. They have no input
+# delay, because an input delay counted from the registers' mean arrival of
+# about 500 ps would use up the bound below. The bound counts from the pin.
 # Bound each reset's wire to its first stage at 1 ns, as it may change at any time
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The synchronizers take the resets at any time, so no hold check applies

@@ -25,7 +25,9 @@ Clocks and resets
 
 Connect ``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) from independent sources; the block
 treats them as asynchronous. Hold ``rst_n`` low for at least 16 ``clk`` cycles and
-``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Either reset may be applied alone; the
+``ring_rst_n`` for at least 4 ``ring_clk`` cycles. At power-up, release ``rst_n`` no earlier
+than ``ring_rst_n``, so that the clk side never loads the configuration registers before
+their first reset. After that, either reset may be applied alone; the
 interface description gives what each one clears. Keep ``ring_clk`` running while ``rst_n``
 is applied, because the configuration is reloaded into the clk domain over the ring clock
 within the 256 cycles for which the loop is held after the reset.
@@ -47,10 +49,11 @@ combiner of the two estimates, and are not used inside the block.
 Scan
 ----
 
-In scan shift (``scan_en`` high) both clocks run at 10 ns. The eight chains enter on
-``scan_in`` and leave on ``scan_out`` at the west edge. Each chain runs through the eight copies
-from west to east and ends in the top's own flip-flops of ``clk``. The ring node's
-flip-flops are not yet in a chain. Every link runs from a flip-flop's inverting output, so
+In scan shift (``scan_en`` high) both clocks run at 10 ns. The nine chains enter on
+``scan_in`` and leave on ``scan_out`` at the west edge. Chains 0 to 7 run through the eight
+copies from west to east and end in the top's own flip-flops of ``clk``. Chain 8 holds the
+ring node's flip-flops and is clocked by ``ring_clk``, so drive both clocks in shift.
+Every link runs from a flip-flop's inverting output, so
 a chain inverts at every flip-flop; the chain order and polarity are written to
 ``build/LEVEL/reports/scan_chains.rpt``.
 

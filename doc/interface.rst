@@ -88,9 +88,9 @@ cr_top ports
      - scan shift enable; 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8, 8
-     - clk
-     - scan chains
+     - 9, 9
+     - clk, ring_clk
+     - scan chains; chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
 
 cr_slice ports
 --------------

@@ -5,42 +5,64 @@ set block [ord::get_db_block]
 
 source flow/clock_port.tcl
 
-# Collect the scan flops of clk with their centres. The ring node's flops run
-# on ring_clk, and a chain keeps to one clock, so they stay out of the chains.
-set flops {}
-set other_clock 0
+# Collect the scan flops with their centres, by the clock port that clocks
+# them. A chain keeps to one clock.
+set by_clock [dict create]
+set flop_count 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[clock_port [$inst findITerm CLK]] ne "clk"} {
-        incr other_clock
-        continue
-    }
     set box [$inst getBBox]
-    lappend flops [list $inst [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    dict lappend by_clock [clock_port [$inst findITerm CLK]] [list $inst \
+        [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    incr flop_count
 }
 set chains [llength [lsearch -all -regexp [lmap port [$block getBTerms] {$port getName}] {^scan_in\[\d+\]$}]]
 
-# At the top, each chain comes out of the last copy and the top's own flops
-# follow it from east to west, so that they end beside the west scan_out pins
+# At the top, the chains that come out of the last copy carry clk, and the
+# top's own clk flops follow each from east to west, so that they end beside
+# the west scan_out pins. A chain that no copy feeds takes another clock's
+# flops, from scan_in to scan_out.
 set last_copy ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "cr_slice"} continue
     if {$last_copy eq "" || [$inst getName] > [$last_copy getName]} { set last_copy $inst }
 }
-if {!$chains || ![llength $flops]} { error "scan stitch: [llength $flops] scan flops, $chains scan_in ports" }
+set chain_clock [dict create]
+set other_clocks [lsort [lsearch -all -inline -not -exact [dict keys $by_clock] clk]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    if {$last_copy ne "" && [$last_copy findITerm "scan_out\[$chain\]"] eq "NULL"} {
+        if {![llength $other_clocks]} { error "scan stitch: chain $chain has no copy and no clock left" }
+        set other_clocks [lassign $other_clocks clock]
+    } else {
+        set clock clk
+    }
+    dict lappend chain_clock $clock $chain
+}
+foreach clock [dict keys $by_clock] {
+    if {![dict exists $chain_clock $clock]} {
+        error "scan stitch: [llength [dict get $by_clock $clock]] flops on '$clock' and no chain for them"
+    }
+}
+if {!$chains || !$flop_count} { error "scan stitch: $flop_count scan flops, $chains scan_in ports" }
 set core_left [um [[$block getCoreArea] xMin]]
 
-# Cut the flops into one horizontal band a chain, of equal counts. The
-# ports are numbered from the top, so chain 0 takes the top band.
-set flops [lsort -real -decreasing -index 2 $flops]
-set base [expr {[llength $flops] / $chains}]
-set extra [expr {[llength $flops] % $chains}]
-set first 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set count [expr {$base + ($chain < $extra)}]
-    set band($chain) [lrange $flops $first [expr {$first + $count - 1}]]
-    incr first $count
+# Cut each clock's flops into one horizontal band a chain, of equal counts.
+# The ports are numbered from the top, so a clock's first chain takes its
+# top band.
+dict for {clock members} $chain_clock {
+    set flops [lsort -real -decreasing -index 2 [dict get $by_clock $clock]]
+    set base [expr {[llength $flops] / [llength $members]}]
+    set extra [expr {[llength $flops] % [llength $members]}]
+    set first 0
+    set index 0
+    foreach chain $members {
+        set count [expr {$base + ($index < $extra)}]
+        set band($chain) [lrange $flops $first [expr {$first + $count - 1}]]
+        set clock_of($chain) $clock
+        incr first $count
+        incr index
+    }
+    puts "scan stitch: [llength $flops] flops on $clock in chains $members"
 }
 
 # Order each band west to east in narrow columns, up one column and down
@@ -87,7 +109,7 @@ set wire_total 0.0
 array set order {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order($chain) [column_order $band($chain) $column_width $core_left]
-    if {$last_copy eq ""} {
+    if {$last_copy eq "" || $clock_of($chain) ne "clk"} {
         set feed [[$block findBTerm "scan_in\[$chain\]"] getNet]
     } else {
         set order($chain) [lreverse $order($chain)]
@@ -138,7 +160,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     lappend lengths [llength $order($chain)]
     set wire_total [expr {$wire_total + $wire}]
-    puts [format "scan stitch: chain %d, %d flops, %.0f um from first to last flop" $chain [llength $order($chain)] $wire]
+    puts [format "scan stitch: chain %d on %s, %d flops, %.0f um from first to last flop" \
+        $chain $clock_of($chain) [llength $order($chain)] $wire]
 }
 
 # Write the chain order. SDFH has only QN, so each link inverts: the flop at
@@ -148,13 +171,12 @@ set handle [open $reports/scan_chains.rpt w]
 puts $handle "# Every link runs from a flop's QN to the next SI, so the chain inverts at every flop."
 puts $handle "# polarity: the bit held at a position, or driven on scan_out, against the bit shifted in on scan_in."
 puts $handle "# polarity is of the cell's own state, and a flop's QN shows its complement."
-puts $handle "scan_flops [llength $flops]"
-puts $handle "other_clock_flops $other_clock"
+puts $handle "scan_flops $flop_count"
 puts $handle "chains $chains"
 puts $handle "lengths $lengths"
 for {set chain 0} {$chain < $chains} {incr chain} {
     set length [llength $order($chain)]
-    puts $handle "chain $chain scan_in\[$chain\] scan_out\[$chain\] length $length\
+    puts $handle "chain $chain clock $clock_of($chain) scan_in\[$chain\] scan_out\[$chain\] length $length\
         scan_out_polarity [expr {$length % 2 ? "inverted" : "true"}]"
 }
 puts $handle "# chain position polarity instance x_um y_um"
@@ -169,6 +191,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $handle
 puts [format "scan stitch: %d flops in %d chains of %s, %.0f um of links" \
-    [llength $flops] $chains [join [lsort -unique $lengths] " and "] $wire_total]
+    $flop_count $chains [join [lsort -unique $lengths] " and "] $wire_total]
 
 save_stage 3_2_stitch

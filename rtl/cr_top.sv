@@ -19,8 +19,8 @@ module cr_top
   output logic                                ring_out_valid,
   output logic [7:0]                          ring_out_data,
   input  logic                                scan_en,
-  input  logic [SCAN_CHAINS-1:0]              scan_in,
-  output logic [SCAN_CHAINS-1:0]              scan_out
+  input  logic [SCAN_CHAINS:0]                scan_in,
+  output logic [SCAN_CHAINS:0]                scan_out
 );
 
   localparam int FREQUENCY_W = NCO_W - 2;
@@ -136,8 +136,12 @@ module cr_top
   assign west_s2_y = {east_s2_y[COPIES-2:0], wrap_s2_y};
 
   // Link the copies' scan chains west to east
-  assign scan_chain[0] = scan_in;
-  assign scan_out = scan_chain[COPIES];
+  assign scan_chain[0] = scan_in[SCAN_CHAINS-1:0];
+  assign scan_out[SCAN_CHAINS-1:0] = scan_chain[COPIES];
+
+  // The last chain holds the ring_clk flops, which the flow stitches in
+  // after placement. Until then its output is tied low.
+  assign scan_out[SCAN_CHAINS] = 1'b0;
 
   // Eight copies, west to east in lane order
   cr_slice u_slice0 (

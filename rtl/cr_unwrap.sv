@@ -112,13 +112,16 @@ module cr_unwrap
   assign lower_bound = SLIP_BOUND_W'(HALF_RANGE) - SLIP_BOUND_W'(slip_threshold);
 
   // Find each quarter-turn step and slip
-  always_comb begin
+  for (genvar j = 0; j < COPIES; j++) begin : g_step
     logic               wrap_down;
     logic               wrap_up;
     logic [PHASE_W-2:0] remainder;
-    for (int j = 0; j < COPIES; j++) begin
-      wrap_down = !difference[j][DIFFERENCE_W-1] && difference[j][DIFFERENCE_W-2];
-      wrap_up = difference[j][DIFFERENCE_W-1] && !difference[j][DIFFERENCE_W-2];
+
+    assign wrap_down = !difference[j][DIFFERENCE_W-1] && difference[j][DIFFERENCE_W-2];
+    assign wrap_up = difference[j][DIFFERENCE_W-1] && !difference[j][DIFFERENCE_W-2];
+    assign remainder = difference[j][PHASE_W-2:0];
+
+    always_comb begin
       step[j] = 2'd0;
       if (valid_q[j] && wrap_down) begin
         step[j] = 2'd3;
@@ -126,9 +129,11 @@ module cr_unwrap
       if (valid_q[j] && wrap_up) begin
         step[j] = 2'd1;
       end
-      // Measure |d| from a half range without negating d: the distance is the
-      // low bits of d when bit W-1 is set, else a half range less them.
-      remainder = difference[j][PHASE_W-2:0];
+    end
+
+    // Measure |d| from a half range without negating d: the distance is the
+    // low bits of d when bit W-1 is set, else a half range less them.
+    always_comb begin
       if (difference[j][PHASE_W-1]) begin
         slip[j] = valid_q[j] && BPHASE_W'(remainder) < slip_threshold;
       end else begin
@@ -152,11 +157,9 @@ module cr_unwrap
   end
 
   // Form each unwrapped phase, the sign of the raw phase taken from the count
-  always_comb begin
-    for (int j = 0; j < COPIES; j++) begin
-      unwrapped[j][PHASE_W-1:0] = last_phase[j];
-      unwrapped[j][BPHASE_W-1:PHASE_W] = count[j] - {1'b0, last_phase[j][PHASE_W-1]};
-    end
+  for (genvar j = 0; j < COPIES; j++) begin : g_unwrapped
+    assign unwrapped[j][PHASE_W-1:0] = last_phase[j];
+    assign unwrapped[j][BPHASE_W-1:PHASE_W] = count[j] - {1'b0, last_phase[j][PHASE_W-1]};
   end
 
   // Carry the last valid position into the next cycle

@@ -115,15 +115,9 @@ foreach inst $flops {
 verdict scan_swap [expr {[llength $flops] && ![llength $plain] && ![llength $loose]}] \
     "[llength $flops] scan flops, [llength $plain] unswapped, [llength $loose] with SE not from scan_en"
 
-# Check chains once stitched: SI from the QN before, or from scan_in. Only
-# flops of clk are chained; those of other clocks are counted apart.
+# Check chains once stitched: SI from the QN before, or from scan_in. Each
+# chain keeps to one clock.
 source flow/clock_port.tcl
-set clk_flops {}
-set other_clock {}
-foreach inst $flops {
-    if {[clock_port [$inst findITerm CLK]] eq "clk"} { lappend clk_flops $inst } else { lappend other_clock [$inst getName] }
-}
-set flops $clk_flops
 set own 0
 set after {}
 foreach inst $flops {
@@ -148,21 +142,26 @@ if {$own == [llength $flops]} {
     foreach bterm [$block getBTerms] {
         if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
         set at [list port [$bterm getName]]
-        if {$last_copy ne ""} { set at [list pin "$last_copy/scan_out\[$chain\]"] }
+        if {$last_copy ne "" && [[$block findInst $last_copy] findITerm "scan_out\[$chain\]"] ne "NULL"} {
+            set at [list pin "$last_copy/scan_out\[$chain\]"]
+        }
         set length 0
+        set clocks {}
         while {[dict exists $after $at]} {
             set next [dict get $after $at]
             if {[llength $next] > 1} { lappend broken "chain $chain forks after $at"; break }
             incr length
+            dict set clocks [clock_port [[$block findInst [lindex $next 0]] findITerm CLK]] 1
             set at [list pin [lindex $next 0]/QN]
         }
+        if {[dict size $clocks] > 1} { lappend broken "chain $chain mixes clocks [dict keys $clocks]" }
         set out [$block findBTerm "scan_out\[$chain\]"]
         if {$out eq "NULL" || [source_of [$out getNet]] ne $at} { lappend broken "chain $chain does not end at scan_out\[$chain\]" }
         incr chained $length
     }
     if {$chained + $own != [llength $flops] || $own} { lappend broken "[expr {[llength $flops] - $chained}] flops in no chain" }
     verdict scan_chains [expr {![llength $broken]}] \
-        "$chained flops in chains, [llength $other_clock] of other clocks unchained [lrange $broken 0 4]"
+        "$chained flops in chains [lrange $broken 0 4]"
 }
 
 puts "check_floorplan: $passed passed, $failed failed"

@@ -36,8 +36,8 @@ module cr_top_tb;
   logic ring_out_valid;
   logic [7:0] ring_out_data;
   logic scan_en = 1'b0;
-  logic [7:0] scan_in = '0;
-  logic [7:0] scan_out;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
 
   cr_top dut (
     .clk(clk),
