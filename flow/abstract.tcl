@@ -4,12 +4,19 @@ set corner $::env(CORNER)
 set out $level_dir/abstract
 file mkdir $out
 
-read_db $level_dir/3_place.odb
+# Open the routed block at one corner with its extracted wires
+read_db $level_dir/6_final.odb
 read_libs $corner
 set_dont_use $tech_dont_use
+read_spef $level_dir/6_final.spef
+
+# Time the built tree, and read the constraints again so that the port
+# budgets count from the registers' mean clock arrival
 read_sdc constraints/${level}_views.sdc
-source $::env(TECH_DIR)/rc.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc constraints/${level}_views.sdc
+set_propagated_clock [all_clocks]
 
 # Write this corner's timing view. Each corner has a session of its own,
 # because with several loaded every view gets the slow clock-to-output.

@@ -7,7 +7,9 @@ set block_libs {SS {} TT {} FF {}}
 # Floorplan
 set core_width 100.0
 set target_utilization 0.52
-set routing_growth 1.24
+# Cell area growth from the scan netlist to the routed copy, measured in r05
+# (6,420.9 um2 routed against 5,831.5 + 263.4 um2)
+set routing_growth 1.05
 set keepout_size 10.0
 set macro_halo 2.0
 set tap_distance 25

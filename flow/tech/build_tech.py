@@ -28,9 +28,11 @@ LEVEL_LAYERS = {
 # Placement carries the legalization and detour loss seen on this kit at
 # size, the tree step the skew that the ideal clock hid, and global route
 # only the last correlation error. Hold keeps the 4 to 6 ps by which flat
-# timing of the top saw a block's hold worse than the block alone.
+# timing of the top saw a block's hold worse than the block alone, on top of
+# the 8 ps that the copy's fast-corner hold lost from global route to
+# extraction in r05 (10 ps repaired, 2.2 ps signed).
 SETUP_MARGIN = {"place": 60, "cts": 30, "grt": 15}
-HOLD_MARGIN = {"cts": 10, "grt": 10}
+HOLD_MARGIN = {"cts": 20, "grt": 18}
 
 MACROS = ["fakeregfile_128x64"]
 CORNERS = {"SS": "WC", "TT": "TC", "FF": "BC"}

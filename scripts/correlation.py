@@ -1,0 +1,445 @@
+#!/usr/bin/env python3
+"""Wire estimate against extraction"""
+
+import argparse
+import collections
+import math
+import os
+import sys
+
+import numpy
+
+MIN_LENGTH_UM = 40.0
+DELAY_TOLERANCE = 0.10
+DELAY_SHARE = 0.95
+CAP_TOLERANCE = 0.05
+
+# SPEF units against fF, kohm and ps
+CAP_UNITS = {"F": 1e15, "PF": 1e3, "FF": 1.0}
+RES_UNITS = {"OHM": 1e-3, "KOHM": 1.0}
+
+Net = collections.namedtuple("Net", "total pins caps resistors")
+
+
+class InputError(Exception):
+    pass
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_spef(path, wanted=None, headers_only=False, seen=None):
+    """Nets of a SPEF file: total capacitance, pins with direction, grounded
+    node capacitance (coupling included) and resistors, in fF and kohm. The
+    names of all nets in the file go to seen."""
+    if not os.path.exists(path):
+        raise InputError(f"missing {path}")
+    names = {}
+    nets = {}
+    cap_scale = res_scale = None
+    section = None
+    net = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                head = words[0]
+                if head == "*C_UNIT":
+                    cap_scale = float(words[1]) * CAP_UNITS[words[2].upper()]
+                elif head == "*R_UNIT":
+                    res_scale = float(words[1]) * RES_UNITS[words[2].upper()]
+                elif head == "*NAME_MAP":
+                    section = "map"
+                elif head == "*PORTS":
+                    section = None
+                elif section == "map" and head.startswith("*") and len(words) == 2:
+                    names[head] = unescape(words[1])
+                elif head == "*D_NET":
+                    if cap_scale is None or res_scale is None:
+                        raise InputError(f"{path}: no units before the first net")
+                    section = None
+                    name = names.get(words[1], unescape(words[1]))
+                    if seen is not None:
+                        seen.add(name)
+                    if wanted is not None and name not in wanted:
+                        net = None
+                        continue
+                    total = float(words[2]) * cap_scale
+                    if headers_only:
+                        nets[name] = total
+                        net = None
+                    else:
+                        net = Net(total, [], collections.defaultdict(float), [])
+                        nets[name] = net
+                elif net is None:
+                    continue
+                elif head in ("*CONN", "*CAP", "*RES"):
+                    section = head
+                elif head == "*END":
+                    net = None
+                    section = None
+                elif section == "*CONN" and head in ("*I", "*P"):
+                    pin = node_name(words[1], names)
+                    direction = words[2]
+                    # A port's input drives the net from outside
+                    if head == "*P":
+                        direction = {"I": "O", "O": "I"}.get(direction, direction)
+                    net.pins.append((pin, direction))
+                elif section == "*CAP":
+                    node = node_name(words[1], names)
+                    # A coupling capacitor may name the other net's node first
+                    if len(words) == 4 and not owned(node, name, net):
+                        node = node_name(words[2], names)
+                        if not owned(node, name, net):
+                            raise InputError(f"{path}:{number}: no node of {name} in '{line.strip()}'")
+                    net.caps[node] += float(words[-1]) * cap_scale
+                elif section == "*RES":
+                    net.resistors.append((node_name(words[1], names), node_name(words[2], names),
+                                          float(words[3]) * res_scale))
+            except (ValueError, IndexError, KeyError) as error:
+                raise InputError(f"{path}:{number}: cannot read '{line.strip()}' ({error})")
+    return nets
+
+
+def node_name(word, names):
+    if ":" in word:
+        owner, _, suffix = word.rpartition(":")
+        return names.get(owner, unescape(owner)) + ":" + suffix
+    return names.get(word, unescape(word))
+
+
+def owned(node, name, net):
+    owner, _, suffix = node.rpartition(":")
+    return (owner == name and suffix.isdigit()) or any(node == pin for pin, _ in net.pins)
+
+
+def read_table(path):
+    if not os.path.exists(path):
+        raise InputError(f"missing {path}")
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        rows = []
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise InputError(f"{path}:{number}: {len(fields)} fields, wants {len(header)}")
+            rows.append(dict(zip(header, fields)))
+    return rows
+
+
+def read_rc(path):
+    """Layer resistance and capacitance of an rc.tcl."""
+    if not os.path.exists(path):
+        raise InputError(f"missing {path}")
+    layers = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0] != "set_layer_rc":
+                continue
+            options = dict(zip(words[1::2], words[2::2]))
+            if "-layer" in options:
+                try:
+                    layers[options["-layer"]] = (float(options.get("-resistance", 0.0)),
+                                                 float(options.get("-capacitance", 0.0)))
+                except ValueError:
+                    raise InputError(f"{path}: cannot read '{line.strip()}'")
+    if not layers:
+        raise InputError(f"{path}: no set_layer_rc lines")
+    return layers
+
+
+def elmore(net, loads, restore_pin_caps):
+    """Elmore delay in ps from the driver to the slowest load, with the loads'
+    Liberty capacitance. Returns None when the network has no single driver."""
+    drivers = [pin for pin, direction in net.pins if direction == "O"]
+    sinks = [pin for pin, direction in net.pins if direction != "O"]
+    if len(drivers) != 1 or not sinks:
+        return None
+    caps = collections.defaultdict(float, net.caps)
+
+    # Restore the pin nodes' share that the estimate's SPEF leaves out, in
+    # proportion to the resistance of each pin's segment
+    if restore_pin_caps:
+        missing = net.total - sum(net.caps.values())
+        pins = {pin for pin, _ in net.pins}
+        segment = collections.defaultdict(float)
+        for first, second, resistance in net.resistors:
+            for node in (first, second):
+                if node in pins:
+                    segment[node] += resistance
+        weight = sum(segment.values())
+        if missing > 1e-6 and weight > 0:
+            for pin, resistance in segment.items():
+                caps[pin] += missing * resistance / weight
+
+    for pin in sinks:
+        caps[pin] += loads.get(pin, 0.0)
+    adjacent = collections.defaultdict(list)
+    for first, second, resistance in net.resistors:
+        adjacent[first].append((second, resistance))
+        adjacent[second].append((first, resistance))
+
+    # Walk the tree from the driver, or solve the network where it has a loop
+    driver = drivers[0]
+    order, parent = [driver], {driver: (None, 0.0)}
+    looped = False
+    for node in order:
+        for other, resistance in adjacent[node]:
+            if other not in parent:
+                parent[other] = (node, resistance)
+                order.append(other)
+            elif parent[node][0] != other:
+                looped = True
+    unreached = [pin for pin in sinks if pin not in parent]
+    if unreached:
+        raise InputError(f"load {unreached[0]} not connected to driver {driver}")
+    if looped:
+        index = {node: at for at, node in enumerate(order[1:])}
+        conductance = numpy.zeros((len(index), len(index)))
+        for first, second, resistance in net.resistors:
+            if first not in parent:
+                continue
+            value = 1.0 / max(resistance, 1e-9)
+            for node, other in ((first, second), (second, first)):
+                if node in index:
+                    conductance[index[node], index[node]] += value
+                    if other in index:
+                        conductance[index[node], index[other]] -= value
+        charge = numpy.array([caps[node] for node in order[1:]])
+        delay = dict(zip(order[1:], numpy.linalg.solve(conductance, charge)))
+    else:
+        downstream = {node: caps[node] for node in order}
+        for node in reversed(order[1:]):
+            downstream[parent[node][0]] += downstream[node]
+        delay = {driver: 0.0}
+        for node in order[1:]:
+            above, resistance = parent[node]
+            delay[node] = delay[above] + resistance * downstream[node]
+    return max(delay[pin] for pin in sinks)
+
+
+def shown(value, width, digits):
+    return f"{'-':>{width}}" if math.isnan(value) else f"{value:{width}.{digits}f}"
+
+
+def fit(rows, target):
+    """Least-squares factors, one per column, none below zero. A column with
+    next to nothing in it gets no factor (NaN)."""
+    matrix = numpy.array(rows)
+    values = numpy.array(target)
+    totals = matrix.sum(axis=0)
+    columns = [column for column in range(len(rows[0])) if totals[column] > 1e-4 * totals.max()]
+    while True:
+        solution = numpy.linalg.lstsq(matrix[:, columns], values, rcond=None)[0]
+        if (solution >= 0).all():
+            factors = [math.nan] * len(rows[0])
+            for column, value in zip(columns, solution):
+                factors[column] = float(value)
+            return factors
+        columns.pop(int(numpy.argmin(solution)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--data", required=True)
+    parser.add_argument("--extracted", required=True)
+    parser.add_argument("--rc", required=True)
+    parser.add_argument("--report")
+    args = parser.parse_args()
+    report_path = args.report or os.path.join(args.data, "correlation.rpt")
+    lines = []
+
+    def say(text=""):
+        print(text)
+        lines.append(text)
+
+    try:
+        layers = read_rc(args.rc)
+        nets = read_table(os.path.join(args.data, "nets.tsv"))
+        loads = {unescape(row["pin"]): float(row["cap_ff"])
+                 for row in read_table(os.path.join(args.data, "loads.tsv"))}
+        routed = collections.defaultdict(dict)
+        for row in read_table(os.path.join(args.data, "routed.tsv")):
+            routed[unescape(row["net"])][row["layer"]] = float(row["length_um"])
+
+        # Signal nets over the length limit, by routed length on the layers
+        length = {name: sum(value for key, value in by_layer.items() if not key.endswith(":cut"))
+                  for name, by_layer in routed.items()}
+        chosen = {unescape(row["net"]) for row in nets
+                  if row["type"] == "SIGNAL" and length.get(unescape(row["net"]), 0.0) > MIN_LENGTH_UM}
+        if not chosen:
+            raise InputError(f"no signal net over {MIN_LENGTH_UM:.0f} um in {args.data}/routed.tsv")
+        print(f"correlation: {len(chosen)} signal nets over {MIN_LENGTH_UM:.0f} um routed")
+
+        # Every routed signal and clock net must be in each SPEF
+        wired = {unescape(row["net"]) for row in nets
+                 if row["type"] in ("SIGNAL", "CLOCK") and unescape(row["net"]) in routed}
+        print(f"correlation: reading {args.extracted}")
+        seen = set()
+        extracted = read_spef(args.extracted, chosen, seen=seen)
+        spef_nets = {"extraction": seen}
+        estimates = {}
+        for kind, name in (("global_route", "global_route.spef"), ("placement", "placement.spef")):
+            path = os.path.join(args.data, name)
+            print(f"correlation: reading {path}")
+            spef_nets[kind] = set()
+            estimates[kind] = read_spef(path, chosen, seen=spef_nets[kind])
+        for kind, found in spef_nets.items():
+            absent = sorted(wired - found)
+            if absent:
+                raise InputError(f"{len(absent)} routed nets missing from the {kind}, first {absent[0]}")
+
+        # Estimated length by layer, where the unit-RC estimates were written
+        layer_names = sorted({key for by_layer in routed.values() for key in by_layer
+                              if not key.endswith(":cut")} | {"M1"}, key=lambda name: int(name[1:]))
+        estimated_length = {}
+        for layer in layers:
+            path = os.path.join(args.data, f"length_{layer}.spef")
+            if os.path.exists(path):
+                estimated_length[layer] = read_spef(path, chosen, headers_only=True)
+        if estimated_length and set(layer_names) - set(estimated_length):
+            raise InputError(f"no estimated length for {sorted(set(layer_names) - set(estimated_length))}")
+
+        # Delay and capacitance of every chosen net
+        results = {}
+        for name in sorted(chosen):
+            try:
+                figures = {"extracted": (extracted[name].total, elmore(extracted[name], loads, False),
+                                         sum(r for _, _, r in extracted[name].resistors))}
+                for kind, found in estimates.items():
+                    figures[kind] = (found[name].total, elmore(found[name], loads, kind == "global_route"),
+                                     sum(r for _, _, r in found[name].resistors))
+            except (InputError, numpy.linalg.LinAlgError) as error:
+                raise InputError(f"net {name}: {error}")
+            results[name] = figures
+        undriven = sorted(name for name, figures in results.items()
+                          if any(value[1] is None for value in figures.values()))
+        for name in undriven:
+            del results[name]
+        if not results:
+            raise InputError("no net with one driver to compare")
+    except InputError as error:
+        print(f"correlation: FAIL {error}")
+        return 2
+
+    # Share within the delay tolerance and the capacitance ratio
+    say(f"Correlation of {args.level}: {args.data} against {args.extracted}")
+    say(f"Pre-route RC: {args.rc}")
+    say("Length is the routed wire of the final checkpoint. Delay is the Elmore delay from the driver to")
+    say("the slowest load of each SPEF network, loads at their Liberty capacitance, coupling grounded.")
+    say(f"Nets: {len(results)} signal nets over {MIN_LENGTH_UM:.0f} um of routed length, "
+        f"{len(undriven)} more without a single driver left out")
+    say()
+    say(f"{'estimate':14} {'delay within':>12} {'median':>8} {'mean':>8} {'cap ratio':>10} {'R ratio':>8}")
+    summary = {}
+    for kind in estimates:
+        errors = [figures[kind][1] / figures["extracted"][1] - 1.0 for figures in results.values()
+                  if figures["extracted"][1] > 0]
+        within = sum(abs(error) <= DELAY_TOLERANCE for error in errors) / len(errors)
+        cap_ratio = (sum(figures[kind][0] for figures in results.values())
+                     / sum(figures["extracted"][0] for figures in results.values()))
+        res_ratio = (sum(figures[kind][2] for figures in results.values())
+                     / sum(figures["extracted"][2] for figures in results.values()))
+        summary[kind] = (within, cap_ratio)
+        say(f"{kind:14} {within * 100:11.1f}% {numpy.median(errors) * 100:+7.1f}% "
+            f"{numpy.mean(errors) * 100:+7.1f}% {cap_ratio:10.3f} {res_ratio:8.3f}")
+    say()
+
+    # Spread of the global-route estimate's delay error
+    errors = sorted(results[name]["global_route"][1] / results[name]["extracted"][1] - 1.0
+                    for name in results if results[name]["extracted"][1] > 0)
+    say("Global-route delay error, share of nets at or below:")
+    for bound in (-0.2, -0.1, -0.05, 0.0, 0.05, 0.1, 0.2):
+        share = sum(error <= bound for error in errors) / len(errors)
+        say(f"  {bound * 100:+5.0f}%  {share * 100:5.1f}%")
+
+    # Scaling every resistance scales each Elmore delay by the same factor
+    ratios = numpy.array(errors) + 1.0
+    scales = numpy.arange(0.5, 2.0, 0.005)
+    shares = [(numpy.abs(scale * ratios - 1.0) <= DELAY_TOLERANCE).mean() for scale in scales]
+    best = int(numpy.argmax(shares))
+    say(f"Resistance scale with the largest share within {DELAY_TOLERANCE * 100:.0f}%: "
+        f"{scales[best]:.3f} ({shares[best] * 100:.1f}%), median ratio {numpy.median(ratios):.3f}")
+    say()
+
+    # Layers: routed and estimated length, set-up figures and fitted factors
+    names = sorted(results)
+    routed_rows = [[routed[name].get(layer, 0.0) for layer in layer_names]
+                   + [sum(value for key, value in routed[name].items() if key.endswith(":cut"))]
+                   for name in names]
+    extracted_cap = [results[name]["extracted"][0] for name in names]
+    extracted_res = [results[name]["extracted"][2] for name in names]
+    effective_cap = fit([row[:-1] for row in routed_rows], extracted_cap)
+    effective_res = fit(routed_rows, extracted_res)
+    say("Layers, over the compared nets (length in um, r in ohm/um, c in fF/um):")
+    header = (f"{'layer':6} {'routed':>10} {'estimated':>10} {'set-up r':>9} {'fit r':>7}"
+              f" {'set-up c':>9} {'fit c':>7}")
+    if estimated_length:
+        header += f" {'r factor':>9} {'c factor':>9}"
+        estimated_rows = [[estimated_length[layer].get(name, 0.0) for layer in layer_names] for name in names]
+        cap_rows = [[length * layers[layer][1] for length, layer in zip(row, layer_names)]
+                    for row in estimated_rows]
+        cap_factor = fit(cap_rows, extracted_cap)
+        wire_res = [[length * layers[layer][0] for length, layer in zip(row, layer_names)]
+                    for row in estimated_rows]
+        cut_res = [results[name]["global_route"][2] - sum(row) for name, row in zip(names, wire_res)]
+        res_factor = fit([row + [cut] for row, cut in zip(wire_res, cut_res)], extracted_res)
+    say(header)
+    for at, layer in enumerate(layer_names):
+        routed_total = sum(row[at] for row in routed_rows)
+        line = f"{layer:6} {routed_total:10.1f}"
+        line += f" {sum(row[at] for row in estimated_rows):10.1f}" if estimated_length else f" {'':>10}"
+        line += (f" {layers[layer][0] * 1e3:9.2f} {shown(effective_res[at] * 1e3, 7, 2)}"
+                 f" {layers[layer][1]:9.4f} {shown(effective_cap[at], 7, 4)}")
+        if estimated_length:
+            line += f" {shown(res_factor[at], 9, 3)} {shown(cap_factor[at], 9, 3)}"
+        say(line)
+    cut_total = sum(row[-1] for row in routed_rows)
+    line = f"{'cuts':6} {cut_total:10.0f} {'':>10} {'':>9} {shown(effective_res[-1] * 1e3, 7, 2)} {'':>9} {'':>7}"
+    if estimated_length:
+        line += f" {shown(res_factor[-1], 9, 3)}"
+    say(line)
+    say("Cuts are counted, and their fit r is in ohm per cut.")
+    say("Fit r and c are the extraction's own figures per um of routed length, by least squares over")
+    say("the nets. The factors scale the set-up's figures so that the estimate, with its own lengths,")
+    say("best matches each net's extracted total resistance and capacitance. They fit totals, not delay.")
+    say()
+
+    # Worst nets of the global-route estimate
+    say("Worst nets of the global-route estimate:")
+    say(f"{'net':44} {'um':>7} {'ext ps':>7} {'est ps':>7} {'error':>7} {'ext fF':>7} {'est fF':>7}")
+    worst = sorted(results, key=lambda name: -abs(results[name]["global_route"][1]
+                                                  / max(results[name]["extracted"][1], 1e-9) - 1.0))
+    for name in worst[:15]:
+        extracted_figures, estimate = results[name]["extracted"], results[name]["global_route"]
+        say(f"{name[-44:]:44} {length[name]:7.1f} {extracted_figures[1]:7.2f} {estimate[1]:7.2f} "
+            f"{(estimate[1] / max(extracted_figures[1], 1e-9) - 1.0) * 100:+6.1f}% "
+            f"{extracted_figures[0]:7.2f} {estimate[0]:7.2f}")
+    say()
+
+    within, cap_ratio = summary["global_route"]
+    placement_within, placement_ratio = summary["placement"]
+    say(f"placement estimate, for information: delay {placement_within * 100:.1f}% within "
+        f"{DELAY_TOLERANCE * 100:.0f}%, capacitance ratio {placement_ratio:.3f}")
+    failures = []
+    if within < DELAY_SHARE:
+        failures.append(f"delay share {within * 100:.1f}% below {DELAY_SHARE * 100:.0f}%")
+    if abs(cap_ratio - 1.0) > CAP_TOLERANCE:
+        failures.append(f"capacitance ratio {cap_ratio:.3f} outside 1 +/- {CAP_TOLERANCE}")
+    say(f"correlation: {args.level} delay {within * 100:.1f}% of {len(results)} nets within "
+        f"{DELAY_TOLERANCE * 100:.0f}%, capacitance ratio {cap_ratio:.3f}")
+    for failure in failures:
+        say(f"correlation: FAIL {failure}")
+    with open(report_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"correlation: wrote {report_path}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,137 @@
+# Wire estimate against extraction
+foreach {name value} [list LEVEL_DIR build/$::env(LEVEL) TECH_DIR build/tech] {
+    if {![info exists ::env($name)]} { set ::env($name) $value }
+}
+source flow/common.tcl
+set_thread_count 2
+
+set out_dir build/correlation/$level
+if {[info exists ::env(CORRELATION_DIR)]} { set out_dir $::env(CORRELATION_DIR) }
+set rc_file $::env(TECH_DIR)/rc.tcl
+if {[info exists ::env(RC_FILE)]} { set rc_file $::env(RC_FILE) }
+set extracted $level_dir/6_final.spef
+if {[info exists ::env(EXTRACTED_SPEF)]} { set extracted $::env(EXTRACTED_SPEF) }
+
+# Check the inputs
+foreach path [list $level_dir/5_1_grt.odb $level_dir/6_final.odb $extracted $rc_file] {
+    if {![file exists $path]} { error "correlation: missing $path" }
+}
+set ordered [list $level_dir/5_1_grt.odb $level_dir/6_final.odb $level_dir/6_final.odb $extracted]
+foreach {earlier later} $ordered {
+    if {[file mtime $later] + 1 < [file mtime $earlier]} {
+        error "correlation: $later is older than $earlier, so the two come from different runs"
+    }
+}
+file mkdir $out_dir
+
+# Open the global-route checkpoint with the pre-route RC
+read_db $level_dir/5_1_grt.odb
+read_libs
+source $rc_file
+set block [ord::get_db_block]
+
+# Write both estimates
+estimate_parasitics -placement -spef_file $out_dir/placement.spef
+estimate_parasitics -global_routing -spef_file $out_dir/global_route.spef
+puts "correlation: wrote $out_dir/placement.spef and global_route.spef from $rc_file"
+
+# Measure the estimate's length on each layer. With one unit-RC layer and
+# every other layer and cut at zero, a net's estimated capacitance in fF
+# is its estimated length on that layer in um.
+set top_number [string range $tech_top_layer($level) 1 end]
+set probe_layers {}
+for {set number 1} {$number <= $top_number} {incr number} { lappend probe_layers M$number }
+if {![info exists ::env(CORRELATION_PROBES)] || $::env(CORRELATION_PROBES)} {
+    foreach layer $probe_layers {
+        foreach other $probe_layers { set_layer_rc -layer $other -resistance 0 -capacitance 0 }
+        for {set number 1} {$number < $top_number} {incr number} { set_layer_rc -via V$number -resistance 0 }
+        set_layer_rc -layer $layer -resistance 1 -capacitance 1
+        estimate_parasitics -global_routing -spef_file $out_dir/length_$layer.spef
+        puts "correlation: wrote $out_dir/length_$layer.spef"
+    }
+    source $rc_file
+}
+
+# List the nets by type and the load pins with their Liberty capacitance
+set pin_cap [dict create]
+set handle [open $out_dir/nets.tsv w]
+puts $handle "net\ttype"
+set loads [open $out_dir/loads.tsv w]
+puts $loads "net\tpin\tcap_ff"
+foreach net [$block getNets] {
+    puts $handle "[$net getName]\t[$net getSigType]"
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set key [[$inst getMaster] getName]/$pin
+        if {![dict exists $pin_cap $key]} {
+            set lib_pins [get_lib_pins -quiet */$key]
+            if {![llength $lib_pins]} { error "correlation: no Liberty pin $key" }
+            dict set pin_cap $key [get_property [lindex $lib_pins 0] capacitance]
+        }
+        puts $loads "[$net getName]\t[$inst getName]:$pin\t[dict get $pin_cap $key]"
+    }
+}
+close $handle
+close $loads
+puts "correlation: wrote $out_dir/nets.tsv and loads.tsv"
+
+# Measure the routed length on each layer and the cuts of every net
+set final [odb::dbDatabase_create]
+odb::read_db $final $level_dir/6_final.odb
+set handle [open $out_dir/routed.tsv w]
+puts $handle "net\tlayer\tlength_um"
+set decoder [odb::dbWireDecoder]
+set unit [expr {double([[$final getTech] getDbUnitsPerMicron])}]
+foreach net [[[$final getChip] getBlock] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set lengths [dict create]
+    set layer ""
+    set last ""
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        switch -- $code \
+            $::odb::dbWireDecoder_PATH - \
+            $::odb::dbWireDecoder_JUNCTION - \
+            $::odb::dbWireDecoder_SHORT {
+                set layer [[$decoder getLayer] getName]
+                set last ""
+            } \
+            $::odb::dbWireDecoder_POINT - \
+            $::odb::dbWireDecoder_POINT_EXT {
+                set point [$decoder getPoint]
+                if {$last ne ""} {
+                    lassign $point x y
+                    lassign $last last_x last_y
+                    dict incr lengths $layer [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                }
+                set last $point
+            } \
+            $::odb::dbWireDecoder_VIA {
+                dict incr lengths [[[$decoder getVia] getBottomLayer] getName]:cut
+                set layer [[$decoder getLayer] getName]
+            } \
+            $::odb::dbWireDecoder_TECH_VIA {
+                dict incr lengths [[[$decoder getTechVia] getBottomLayer] getName]:cut
+                set layer [[$decoder getLayer] getName]
+            }
+    }
+    dict for {key value} $lengths {
+        if {[string match *:cut $key]} {
+            puts $handle "[$net getName]\t$key\t$value"
+        } else {
+            puts $handle "[$net getName]\t$key\t[format %.4f [expr {$value / $unit}]]"
+        }
+    }
+}
+close $handle
+puts "correlation: wrote $out_dir/routed.tsv"
+
+# Compare, and pass the comparison's failure on as the exit status
+if {[catch {exec python3 scripts/correlation.py --level $level --data $out_dir --extracted $extracted \
+        --rc $rc_file >@ stdout 2>@ stderr}]} {
+    puts "correlation: $level failed"
+    exit 1
+}
