@@ -104,3 +104,27 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 50,257
      - 6,421
      - 44.5%
+   * - r07
+     - cr_slice
+     - 2fe3a02 (outline from measured growth, hold margins 20 and 18 ps)
+     - detailed route, fill, GDS, abstract
+     - +30.3 (extracted)
+     - 0
+     - +4.4 (FF, extracted)
+     - 0
+     - 0 (router)
+     - 52,821
+     - 6,607
+     - 53.3%
+   * - r08
+     - cr_slice
+     - r07's layout, whole sign-off run
+     - SIGNOFF PASS
+     - +30.3 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (router, deck)
+     - 52,821
+     - 6,607
+     - 53.3%

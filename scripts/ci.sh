@@ -3,25 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-# Run one step, count it and keep going
-step() {
-    local name=$1
-    shift
-    echo "== ci: $name"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "== ci: $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "== ci: $name FAILED in $((SECONDS - start)) s"
-    fi
-}
+STEP_PREFIX=ci
+source scripts/steps.sh
 
 # Accept only a verdict that left nothing failed
 signoff_step() {
@@ -53,6 +36,4 @@ step synth-top make synth LEVEL=cr_top
 step early-top signoff_step build/ci/top_early.log \
     signoff/cr_top.toml --early build/cr_top/1_synth.v -j 4 --out build/signoff/ci_top_early
 
-for name in "${failures[@]}"; do echo "ci: failed: $name"; done
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish
