@@ -20,7 +20,7 @@ LOGS     := $(LEVEL_DIR)/logs
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .DELETE_ON_ERROR:
-.PHONY: all ci test tech synth floorplan place report abstract ci-place check-floorplan \
+.PHONY: all ci test signoff tech synth floorplan place report abstract ci-place check-floorplan \
         test-check-floorplan metrics clean FORCE
 all: place
 
@@ -91,10 +91,10 @@ report: $(LEVEL_DIR)/reports/3_place_timing.rpt
 	@grep -h "^tns\|^wns" $<
 	@head -n 6 $(LEVEL_DIR)/reports/3_place_paths.tsv
 
-# Abstract of the placed block for the level above: LEF, and Liberty at each
+# Abstract of the routed block for the level above: LEF, and Liberty at each
 # corner from a session of its own
 ABSTRACT := $(LEVEL_DIR)/abstract
-ABSTRACT_INPUTS := $(LEVEL_DIR)/3_place.odb flow/abstract.tcl $(COMMON)
+ABSTRACT_INPUTS := $(LEVEL_DIR)/6_final.odb flow/abstract.tcl $(COMMON)
 $(eval $(call stage,4_abstract_SS,abstract/$(LEVEL)_SS.lib,CORNER=SS $(OPENROAD) flow/abstract.tcl,$(ABSTRACT_INPUTS)))
 $(eval $(call stage,4_abstract_TT,abstract/$(LEVEL)_TT.lib,CORNER=TT $(OPENROAD) flow/abstract.tcl,$(ABSTRACT_INPUTS)))
 $(eval $(call stage,4_abstract_FF,abstract/$(LEVEL)_FF.lib,CORNER=FF $(OPENROAD) flow/abstract.tcl,$(ABSTRACT_INPUTS)))
@@ -128,6 +128,13 @@ test-check-floorplan: $(LEVEL_DIR)/3_place.odb
 	    grep -q "$$pattern" $(LOGS)/check_floorplan_bad.log || { \
 	        echo "test-check-floorplan: no line matches '$$pattern'"; exit 1; }; done
 	@echo "test-check-floorplan: 1 passed, 0 failed"
+
+# Both levels from their sources to GDS, then the sign-off command on each
+# and the project's own checks, with a count of passed and failed steps
+signoff:
+	$(MAKE) cts gds abstract LEVEL=cr_slice
+	$(MAKE) cts gds LEVEL=cr_top
+	bash scripts/signoff.sh
 
 # Every check that CI runs, with a count of passed and failed steps
 test:

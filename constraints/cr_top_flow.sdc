@@ -12,3 +12,9 @@ set_multicycle_path -hold 9 -from [get_ports scan_en]
 # copies' Liberty sets no limit on their pins, so repair would otherwise leave
 # long links into them unbuffered.
 set_max_transition 320 [current_design]
+
+# Leave scan_en's paths into the ring_clk flops out of the crossing bound.
+# scan_en switches only in scan shift, where both clocks run at 10 ns, and
+# both sign-off modes hold it constant. Their hold check is already off with
+# the other paths from clk into ring_clk, so the flow times them not at all.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]

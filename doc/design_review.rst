@@ -127,3 +127,74 @@ or a flow run.
      - The forwarded sum leaves one stage after the copy's own (stages 6 and 7), and each copy
        aligns both before the window at stage 9. Every copy keeps the same stages.
      - every run through the window; ``block_step``
+   * - P1
+     - Released at power-up before the ring domain's first reset, ``rst_n`` let the clk side
+       load random configuration (``dm_slip`` unknown at 5 edges in the four-state run).
+     - medium
+     - The specification orders the resets at power-up: ``rst_n`` stays low until
+       ``ring_rst_n`` has been low for 4 ``ring_clk`` cycles with the clock running.
+     - ``scripts/four_state.sh`` (passes); ``tests/cases/four_state_powerup_order.args``
+       (the forbidden order, fails)
+
+The ninth scan chain, the power-up order and the top's clock trunk were reviewed in the same
+way after they were built. These rows are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - ``eq_valid`` enters at the middle of the north edge and reaches ``in_valid`` of copies
+       0 and 7 about 430 um away. The 450 ps outside and the copy's 500 ps leave the top
+       about 50 ps, and the wire needed 246 ps; ``u_slice7/in_valid`` missed by 102 ps at
+       global route. Shifting the copies' clock later to rescue it costs every link from a
+       copy to the column the same amount.
+     - medium
+     - Open. Resistance-aware global routing and the shift by port slack close it in the
+       flow; a budget of its own for ``eq_valid`` or one valid per copy would remove it, and
+       both are interface changes.
+     - the top's routed timing and flat timing
+   * - T2
+     - The ``rst_n`` synchronizer's first stage is fixed beside the pin and its second stage
+       is placed near the copies' reset flop in the column, so the hop between them takes
+       about 600 ps and leaves the first stage about 360 ps to resolve.
+     - medium
+     - Open in the routed top of this release. Place both stages together near the reset
+       flop; the 1 ns bound from the pin has room for the wire.
+     - timing from the first to the second stage
+   * - T3
+     - The trunk balance compares the median of the top's registers with the midpoint of the
+       copy view's insertion delays, while the port budgets count from the mean, and the
+       copy's registers lie 231 to 279 ps behind its pin.
+     - low
+     - Open. Balance on the mean and on the copy's measured register latency.
+     - flat timing
+   * - T4
+     - The balance loops assume every inserted buffer adds delay; one pass moved the copies
+       earlier, and the skew loop stops at its pass limit without an error.
+     - low
+     - Open. Measure after each step and undo a step in the wrong direction.
+     - the tree stage's log
+   * - T5
+     - The top's chain report gives the top's part of chains 0 to 7 only (about 80 flops),
+       not their whole length through the copies (about 3,700).
+     - low
+     - Open. ``scripts/scan_shift.sh`` adds the copies' lengths and checks the total.
+     - ``scripts/scan_shift.sh cr_top``
+   * - T6
+     - ``scan_en`` into the ring_clk flops is timed in no mode once its setup path is left
+       out of the crossing bound, although a comment said hold repair needed it.
+     - low
+     - The comment is corrected. Both sign-off modes hold ``scan_en`` constant.
+     - review only
+   * - T7
+     - The power-up rule did not say that the clocks must run, although both resets act
+       synchronously.
+     - low
+     - The rule now counts the ring reset's 4 cycles with ``ring_clk`` running.
+     - review only

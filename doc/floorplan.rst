@@ -14,12 +14,15 @@ from the first synthesis as
 
 .. math::
 
-   A_{core} = \frac{(A_{synth} + A_{scan}) \times 1.24 + A_{SRAM} + A_{tap}}{0.52}
+   A_{core} = \frac{(A_{synth} + A_{scan}) \times 1.05 + A_{SRAM} + A_{tap}}{0.52}
 
 where A_synth is the synthesized cell area, A_scan the growth from swapping every flip-flop
-for its scan twin, 1.24 the growth from the scan netlist to routing seen on this kit (clock
-tree, repair buffers, hold buffers), A_SRAM the two SRAMs with their halos and A_tap the tap
-cells. The width is held at about 100 um so that the row, the neighbor links and the pin
+for its scan twin, 1.05 the growth from the scan netlist to routing (clock tree, repair
+buffers, hold buffers) measured on the first routed copy (run r05), A_SRAM the two SRAMs
+with their halos and A_tap the tap cells. The first outline used 1.24, the growth seen on
+this kit elsewhere, and routed at 44.5%. With 1.05 the core is 100.0 x 135.5 um, and the
+copy of run r07 routed at 53.3%, because the higher hold margin of that run doubled the hold
+buffers (a growth of 1.084). The width is held at about 100 um so that the row, the neighbor links and the pin
 pitch of the north and south edges stay as planned, and the height follows. The derivation
 is printed by ``flow/cr_slice/floorplan.tcl`` on every run, so a change of the RTL that moves
 the area shows up at once.
@@ -64,7 +67,7 @@ the north and south edges hold the port buffers and the clock trunk, and a west 
 20 um holds the buffers and retiming registers of the ring, export, reset and scan ports.
 An east strip of one channel width gives the router a way into copy 7's east pins. On the
 placement grid the die is 19.872 + 8 x 104.328 + 6 x 10.152 + 70.2 + 10.152 = 995.76 um wide
-and 175.5 um high, two 6.48 um strips taller than a copy.
+and 152.82 um high, two 6.48 um strips taller than a copy.
 
 Each of the north and south edges carries 1,026 pins in about 1,000 um, a pitch of about
 0.97 um. The pins of copy p's lanes lie above and below copy p, so every data wire crosses
@@ -74,10 +77,16 @@ copies, and places repeaters only in the channels, strips and margin.
 Clocking
 --------
 
-``clk`` enters at the middle of the north edge. The top's tree runs along the north strip
-and drops to each copy's clock pin at the middle of the copy's north edge and into the
-central column. The copies' own insertion delay is taken from their timing model, and the top
-balances its branches against it. Flat timing across both levels judges the skew between
+``clk`` enters at the middle of the north edge into one root buffer. The copies' clock pins
+are taken off the stock tree, which clocks only the top's own registers, and get a trunk of
+their own along the north strip: a binary tree of buffers that splits the row into halves,
+quarters and single copies, with a repeater every 120 um or less, so that every copy pin
+sees the same wire and buffers (``flow/clock_trunk.tcl``). The register tree is then
+evened out at its leaves, because the stock tree left the top's registers, which spread
+over 500 um, 180 ps apart. Last, the two branches are balanced so that the top's registers
+meet the copies' registers, which sit one insertion delay (taken from the copies' timing
+view) behind the copy pins, and the copies' clock is shifted by the setup slack of their
+port paths. Flat timing across both levels judges the skew between
 copies and the central column, because every ``est_`` and ``cor_`` link starts in one and ends
 in the other.
 
@@ -116,7 +125,8 @@ effective sheet resistance of the mesh and r the radius of the feed (8 um for a 
 which gives 0.35 I R here. M8 and M9 have about 0.4 ohm a square. With straps of 1.6 um and
 each rail every 8 um on both layers, each layer gives 2 ohm a square and the pair about
 1 ohm, so the mesh drops about 3 mV (0.44% of 0.7 V). The M7 and M6 straps, 0.544 um wide
-and each rail every 4 um over the copies, and the via stacks down to M5 are allowed as much
+and each rail every 8 um over the copies (every 4 um at first, which took 28% of M6, the
+only horizontal layer over a copy), and the via stacks down to M5 are allowed as much
 again, which leaves about half of the 2.2% share in hand.
 
 The kit's own figure gives a second, coarser estimate: 1.3% in a top's grid at 1.6 W/mm2 with

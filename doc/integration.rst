@@ -8,7 +8,7 @@ sizes in the floorplan description.
 Placement and supply
 --------------------
 
-``cr_top`` is a rectangle of 995.76 by 175.5 um. Its input pins
+``cr_top`` is a rectangle of 995.76 by 152.82 um. Its input pins
 are on the north edge in lane order from west to east, its output pins on the south edge in
 the same order, and the ring, frequency-export, reset and scan pins on the west edge. Place
 the equalizer north of the block and the demapper south of it, so that the 2,048 data wires
@@ -25,9 +25,10 @@ Clocks and resets
 
 Connect ``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) from independent sources; the block
 treats them as asynchronous. Hold ``rst_n`` low for at least 16 ``clk`` cycles and
-``ring_rst_n`` for at least 4 ``ring_clk`` cycles. At power-up, release ``rst_n`` no earlier
-than ``ring_rst_n``, so that the clk side never loads the configuration registers before
-their first reset. After that, either reset may be applied alone; the
+``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with the clocks running. At power-up,
+keep ``rst_n`` low until ``ring_rst_n`` has been low for its 4 cycles, so that the clk side
+never loads the configuration registers before their first reset. After that, either reset
+may be applied alone; the
 interface description gives what each one clears. Keep ``ring_clk`` running while ``rst_n``
 is applied, because the configuration is reloaded into the clk domain over the ring clock
 within the 256 cycles for which the loop is held after the reset.

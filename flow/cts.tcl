@@ -12,7 +12,7 @@ set db [ord::get_db]
 # registers, so they are hung on the register tree once it is built.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ni $tech_macros} continue
     foreach name {rclk wclk} {
         set iterm [$inst findITerm $name]
         lappend sram_clock_pins $iterm
@@ -21,13 +21,25 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins off the tree"
 
+# Take the hardened blocks' clock pins off too. They get a trunk of their own
+# after the register tree is built (flow/clock_trunk.tcl).
+set block_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $tech_macros} continue
+    set iterm [$inst findITerm clk]
+    lappend block_clock_pins $iterm
+    $iterm disconnect
+}
+
 # Build the tree in LVT, the flops' own flavour, with the clock wires on M4
 # and M5 at M5's resistance (rc.tcl)
 set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# A level may add options of its own (cts_options in its settings)
+if {![info exists cts_options]} { set cts_options {} }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
-    -repair_clock_nets
+    -repair_clock_nets {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Follow a clock pin up through the tree's buffers to its source: the clock
@@ -58,7 +70,11 @@ proc median {values} {
 # buffer ahead of the gate of every group that is still early.
 set balance_window 15.0
 set balance_buffer [$db findMaster BUFx4_ASAP7_75t_L]
-set register_clocks [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*" *] -filter "name==CLK"]
+source flow/clock_port.tcl
+set register_clocks {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*" *] -filter "name==CLK"] {
+    if {[clock_port [sta::sta_to_db_pin $pin]] eq "clk"} { lappend register_clocks $pin }
+}
 set balanced 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
@@ -155,6 +171,9 @@ foreach iterm $sram_clock_pins {
     puts [format "cts: %s clocked by %s from %s (%.0f ps, %.1f um away), registers' median %.0f ps" \
         [$iterm getName] $name [$parent getName] $best_arrival $best_distance $register_arrival]
 }
+
+# Clock the hardened blocks from a trunk of their own
+if {[llength $block_clock_pins]} { source flow/clock_trunk.tcl }
 
 # Legalize the tree and join it to the supply
 detailed_placement

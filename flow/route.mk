@@ -9,7 +9,7 @@ PINNED := taskset -c $(STAGE_CPUS) $(OPENROAD)
 
 # Stages
 $(eval $(call stage,4_1_cts,4_1_cts.odb,$(PINNED) flow/cts.tcl,\
-    $(LEVEL_DIR)/3_place.odb flow/cts.tcl flow/corners.tcl $(COMMON)))
+    $(LEVEL_DIR)/3_place.odb flow/cts.tcl flow/corners.tcl $(if $(BLACKBOXES),flow/clock_trunk.tcl) $(COMMON)))
 $(eval $(call stage,4_2_repair,4_cts.odb,$(PINNED) flow/cts_repair.tcl,\
     $(LEVEL_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/corners.tcl $(COMMON)))
 $(eval $(call stage,4_3_report,reports/4_cts_timing.rpt,$(PINNED) flow/report_cts.tcl,\
@@ -22,11 +22,17 @@ $(eval $(call stage,6_final,6_final.odb,$(PINNED) flow/route_final.tcl,\
     $(LEVEL_DIR)/5_2_route.odb flow/route_final.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON)))
 
 # GDS from the final DEF, with the kit's cells merged in as instances. The
-# DEF is written with the database, so this stage does not rebuild it.
+# DEF and SPEF are written with the final database.
+$(LEVEL_DIR)/6_final.def $(LEVEL_DIR)/6_final.spef: $(LEVEL_DIR)/6_final.odb
+	@test -f $@
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM)/lef/fakeregfile_128x64.lef
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# A hardened block comes in by its abstract and its own routed GDS
+GDS_LEFS += $(foreach block,$(BLACKBOXES),build/$(block)/abstract/$(block).lef)
+GDS_CELLS += $(foreach block,$(BLACKBOXES),build/$(block)/6_final.gds)
 GDS_EMPTY := fake.*
 STREAM := taskset -c $(STAGE_CPUS) klayout -zz -rd in_def=$(LEVEL_DIR)/6_final.def \
     -rd out_gds=$(LEVEL_DIR)/6_final.gds -rd top=$(LEVEL) -rd tech=$(PLATFORM)/KLayout/asap7.lyt \

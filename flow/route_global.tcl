@@ -14,11 +14,14 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 
 # Route with congestion allowed, so that an overflow still leaves its
-# picture and report, and fail at the end. The router writes the report
+# picture and report, and fail at the end. A level may add options of its
+# own (grt_options in its settings). The router writes the report
 # only where it overflowed.
 set congestion $reports/5_1_grt_congestion.rpt
 file delete $congestion
-global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
+if {![info exists grt_options]} { set grt_options {} }
+global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose \
+    {*}$grt_options
 estimate_parasitics -global_routing
 set setup [corner_slack SS max]
 set hold [expr {min([corner_slack SS min], [corner_slack FF min])}]

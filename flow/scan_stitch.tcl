@@ -100,6 +100,34 @@ proc pin_distance {from to} {
     um [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
 }
 
+# At the top, end each chain of clk on the flop nearest its scan_out pin,
+# taken from whichever band holds it. scan_out is timed in func mode too,
+# and the west end of a band can lie hundreds of um from the west pins.
+array set tail {}
+if {$last_copy ne "" && [dict exists $chain_clock clk]} {
+    foreach chain [dict get $chain_clock clk] {
+        set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+        set port_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set port_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set best ""
+        foreach other [dict get $chain_clock clk] {
+            set index 0
+            foreach member $band($other) {
+                lassign $member inst x y
+                set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+                if {![regexp {first_stage|sync} [$inst getName]] && ($best eq "" || $distance < [lindex $best 0])} {
+                    set best [list $distance $other $index]
+                }
+                incr index
+            }
+        }
+        lassign $best distance other index
+        set tail($chain) [lindex $band($other) $index]
+        set band($other) [lreplace $band($other) $index $index]
+        puts [format "scan stitch: chain %d ends on %s, %.0f um from scan_out" $chain [[lindex $tail($chain) 0] getName] $distance]
+    }
+}
+
 # Stitch each chain: scan_in drives the first SI, each QN the next SI, and
 # the last QN the scan_out port buffer in place of its tie cell. A chain
 # must not end on a synchronizer's first stage, whose output would then
@@ -115,6 +143,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set order($chain) [lreverse $order($chain)]
         set feed [[$last_copy findITerm "scan_out\[$chain\]"] getNet]
     }
+    if {[info exists tail($chain)]} { lappend order($chain) $tail($chain) }
 
     # Move synchronizer stages off the end of the chain
     set moved 0

@@ -162,6 +162,130 @@ puts "floorplan: soft placement blockages in $channel_count channels"
 # Swap flops for their scan twins before placement judges timing
 source flow/scan_swap.tcl
 
+# Find the flop that drives a net, through buffers and inverters
+proc driving_flop {net} {
+    for {set hops 0} {$hops < 8} {incr hops} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return "" }
+        if {[string match SDFH* [[$driver getMaster] getName]]} { return $driver }
+        if {[$driver findITerm A] eq "NULL"} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Find the flops whose D a net drives, directly or through one buffer or
+# inverter
+proc loading_flops {net {depth 1}} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* $master]} {
+            lappend flops $inst
+        } elseif {$depth > 0 && [regexp {^(BUF|INV)} $master] && [$iterm isInputSignal]} {
+            lappend flops {*}[loading_flops [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+        }
+    }
+    return $flops
+}
+
+# Fix an instance on the row and site nearest a point that is free of taps
+# and of the instances fixed before it, looking east along the row and then
+# in the rows above and below, two rows apart
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+proc fix_near {inst x y x_limit} {
+    global fixed_boxes tech_row_height
+    set width [[$inst getMaster] getWidth]
+    set gap [dbu 0.216]
+    foreach offset {0 2 -2 4 -4 6 -6 8 -8 10 -10} {
+        set row_y [expr {$y + $offset * [dbu $tech_row_height]}]
+        foreach row [[ord::get_db_block] getRows] {
+            set box [$row getBBox]
+            if {$row_y < [$box yMin] || $row_y >= [$box yMax]} continue
+            if {$x < [$box xMin] || $x >= [$box xMax]} continue
+            set site_width [[$row getSite] getWidth]
+            set left [expr {[$box xMin] + (($x - [$box xMin]) / $site_width + 1) * $site_width}]
+            while {$left + $width <= min($x_limit, [$box xMax])} {
+                set clear 1
+                foreach fixed $fixed_boxes {
+                    lassign $fixed x0 x1 y0 y1
+                    if {[$box yMin] < $y1 && [$box yMax] > $y0 && $left < $x1 + $gap && $left + $width + $gap > $x0} {
+                        set left [expr {[$box xMin] + (($x1 + $gap - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+                        set clear 0
+                    }
+                }
+                if {!$clear} continue
+                $inst setOrient [$row getOrient]
+                $inst setLocation $left [$box yMin]
+                $inst setPlacementStatus FIRM
+                lappend fixed_boxes [list $left [expr {$left + $width}] [$box yMin] [$box yMax]]
+                return
+            }
+        }
+    }
+    error "floorplan: no free place for [$inst getName] near ([um $x], [um $y])"
+}
+
+# Fix the flop that drives the copies' resets in the middle of the central
+# column. The reset reaches every copy in one cycle, and placed beside the
+# reset pin in the west margin its wire to the last copy ran 870 um.
+set reset_flop [driving_flop [[[lindex $copies 0] findITerm rst_n] getNet]]
+if {$reset_flop eq ""} { error "floorplan: no flop drives the copies' rst_n" }
+set column_x0 [expr {[lindex $origins $column_after] + $copy_width + [dbu 4.0]}]
+set column_x1 [expr {[lindex $origins [expr {$column_after + 1}]] - [dbu 4.0]}]
+set column_y [expr {$copy_y + $copy_height / 2}]
+fix_near $reset_flop [expr {($column_x0 + $column_x1) / 2}] $column_y $column_x1
+
+# Fix the registers that take the copies' estimates (est_*) in rows below
+# the middle of the central column. Left to the placer they drifted toward
+# their copies, and the loop's adder tree behind them spread along the south
+# strip with a repeater between its stages (setup -164 ps after the tree).
+set estimate_flops {}
+foreach copy $copies {
+    foreach iterm [$copy getITerms] {
+        if {![string match est_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lappend estimate_flops {*}[loading_flops [$iterm getNet]]
+    }
+}
+set y [expr {$column_y - [dbu 1.0]}]
+foreach inst $estimate_flops { fix_near $inst $column_x0 $y $column_x1 }
+puts "floorplan: [llength $estimate_flops] estimate registers fixed in the column"
+
+# Fix the port registers of the west edge beside their pins: both stages of
+# each reset synchronizer and the frequency export. Placed near their logic,
+# the export registers drifted up to 430 um from their pins, and so did the
+# scan chains' last flops, which are taken from them.
+set margin_x [expr {[dbu $west_margin] / 4}]
+set port_flops {}
+foreach port_name {rst_n ring_rst_n} {
+    set first_stage [loading_flops [[$block findBTerm $port_name] getNet] 0]
+    if {[llength $first_stage] != 1} { error "floorplan: $port_name reaches [llength $first_stage] flops" }
+    set second_stage [loading_flops [[$first_stage findITerm QN] getNet]]
+    if {[llength $second_stage] != 1} { error "floorplan: $port_name's first stage feeds [llength $second_stage] flops" }
+    lappend port_flops [list $first_stage $port_name] [list $second_stage $port_name]
+}
+foreach port [$block getBTerms] {
+    if {![string match fexp_* [$port getName]]} continue
+    set flop [driving_flop [$port getNet]]
+    if {$flop eq ""} { error "floorplan: no flop drives [$port getName]" }
+    lappend port_flops [list $flop [$port getName]]
+}
+foreach entry $port_flops {
+    lassign $entry inst port_name
+    # Place a flop that drives several ports once
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    set box [[$block findBTerm $port_name] getBBox]
+    fix_near $inst $margin_x [expr {([$box yMin] + [$box yMax]) / 2}] [dbu $west_margin]
+}
+puts "floorplan: [llength $port_flops] port registers fixed in the west margin"
+
 # Spread the tie cells to their loads
 repair_tie_fanout -separation 0 [lindex $tech_tie_lo 0]/[lindex $tech_tie_lo 1]
 repair_tie_fanout -separation 0 [lindex $tech_tie_hi 0]/[lindex $tech_tie_hi 1]

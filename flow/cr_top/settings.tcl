@@ -1,8 +1,9 @@
 # cr_top settings
 
-# Copy views from the abstract of the placed cr_slice
+# Copy views from the abstract of the routed cr_slice, beside this level's
+# build folder
 set copy_master cr_slice
-set copy_views build/cr_slice/abstract
+set copy_views [file join [file dirname $level_dir] cr_slice abstract]
 set block_lefs [list $copy_views/cr_slice.lef]
 set block_libs [dict create \
     SS [list $copy_views/cr_slice_SS.lib] \
@@ -34,7 +35,10 @@ set row_strap_width 0.12
 set row_strap_pitch 2.16
 set copy_strap_layers {M6 M7}
 set copy_strap_width 0.544
-set copy_strap_pitch 4.0
+# M6 is the only horizontal layer over a copy, so its straps stand 8 um
+# apart: at 4 um they took 28% of its tracks, and the copies' links to the
+# column overflowed it
+set copy_strap_pitch 8.0
 set mesh_layers {M8 M9}
 set mesh_width 1.6
 set mesh_pitch 8.0
@@ -43,6 +47,15 @@ set mesh_pitch 8.0
 # V6 spacing and on M8 to M9
 array set via_cut_pitch {M6 0.078 M8 0.114}
 
-# Placement, with setup repair after the electrical repair
-set place_density 0.60
+# Placement, with setup repair after the electrical repair. The density
+# spreads the column's logic up the copies' west pins. At 0.60 it sat in the
+# column's bottom 30 um, and the west copies' links overflowed M6, the only
+# horizontal layer over a copy, there. At 0.20 the loop's adder tree spread
+# out and missed setup by 90 ps.
+set place_density 0.40
 set place_repair_setup 1
+
+# Global routing: route the critical nets with their resistance counted.
+# Without it the valid and link nets ran along the strips on M2 and M4 at
+# four to five times M7's resistance, about 95 ps a 115 um repeater stage.
+set grt_options {-critical_nets_percentage 30 -resistance_aware}

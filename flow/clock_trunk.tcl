@@ -1,0 +1,219 @@
+# Clock trunk to the hardened blocks
+
+# Runs inside flow/cts.tcl once the register tree is built, with the blocks'
+# clock pins in block_clock_pins. The blocks stand in one row with their
+# clock pins on their north edges, so the trunk is a binary tree along the
+# north strip: each level splits its pins into a west and an east half and
+# puts a buffer at the centre of each half. Every pin then sees the same
+# wire lengths and buffers, which keeps the blocks balanced whatever the
+# wire RC turns out to be after routing.
+set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+set delay_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set root_box [$clock_port getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set strip_gap [dbu 1.0]
+set max_segment [dbu 120.0]
+
+# Add a buffer between a net and the pins it should drive
+proc insert_clock_buffer {master name feed loads x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# Drive a buffer at x from a net that starts at from_x, with repeaters where
+# the run is longer than a segment, and return the buffer's output net
+proc trunk_segment {name feed from_x x y} {
+    global trunk_buffer max_segment
+    set hops [expr {int(ceil(abs($x - $from_x) / double($max_segment)))}]
+    for {set hop 1} {$hop < $hops} {incr hop} {
+        set step_x [expr {$from_x + ($x - $from_x) * $hop / $hops}]
+        set feed [insert_clock_buffer $trunk_buffer ${name}_repeater$hop $feed {} $step_x $y]
+    }
+    insert_clock_buffer $trunk_buffer $name $feed {} $x $y
+}
+
+# Split pins, sorted west to east, into halves down to single pins. Each
+# half's buffer sits midway between its outer pins.
+proc trunk_level {name feed from_x pins y} {
+    if {[llength $pins] == 1} {
+        lassign [lindex $pins 0] iterm x
+        set net [trunk_segment $name $feed $from_x $x $y]
+        $iterm disconnect
+        $iterm connect $net
+        return
+    }
+    set half [expr {[llength $pins] / 2}]
+    foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] side {w e} {
+        set centre [expr {([lindex $part 0 1] + [lindex $part end 1]) / 2}]
+        if {[llength $part] == 1} {
+            trunk_level $name$side $feed $from_x $part $y
+        } else {
+            set net [trunk_segment $name$side $feed $from_x $centre $y]
+            trunk_level $name$side $net $centre $part $y
+        }
+    }
+}
+
+# Drive the register tree and the trunk from one root buffer at the clock
+# pin, so that the port sees a single light load
+set root_y [expr {[$root_box yMin] - $strip_gap}]
+set port_loads [$clock_net getITerms]
+set clock_net [insert_clock_buffer [$db findMaster BUFx16f_ASAP7_75t_L] clkbuf_trunk_root \
+    $clock_net $port_loads $root_x $root_y]
+
+# Build the tree from the root, in the strip just above the block pins
+set pins {}
+foreach iterm $block_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $iterm $x $y]
+}
+set pins [lsort -integer -index 1 $pins]
+set trunk_y [expr {[lindex $pins 0 2] + $strip_gap}]
+trunk_level clkbuf_trunk_ $clock_net $root_x $pins $trunk_y
+
+# Arrival at a pin at SS, rising edge
+proc pin_arrival {iterm} {
+    get_property [sta::find_pin [$iterm getName]] arrival_max_rise
+}
+estimate_parasitics -placement
+set arrivals [lmap iterm $block_clock_pins { pin_arrival $iterm }]
+set block_pins [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "cts: trunk to %d block pins, arrivals %.0f to %.0f ps" [llength $block_clock_pins] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# Balance the leaves of the register tree. The tree builder left the top's
+# own registers, which spread over 500 um of the die, 180 ps apart. Each
+# pass moves the registers of every leaf net whose median is early against
+# the 90th percentile of all registers, as it was before the first pass,
+# behind one more buffer. Clock gates
+# on the same net stay where they are.
+proc leaf_groups {pins} {
+    set groups [dict create]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend groups [$iterm getNet] [list $iterm [get_property $pin arrival_max_rise]]
+    }
+    return $groups
+}
+set leaf_window 15.0
+for {set pass 1} {$pass <= 12} {incr pass} {
+    estimate_parasitics -placement
+    set all [lsort -real [lmap pin $register_clocks { get_property $pin arrival_max_rise }]]
+    if {$pass == 1} { set target [lindex $all [expr {int(0.9 * [llength $all])}]] }
+    set early 0
+    dict for {net members} [leaf_groups $register_clocks] {
+        if {[median [lmap member $members { lindex $member 1 }]] > $target - $leaf_window} continue
+        set loads [lmap member $members { lindex $member 0 }]
+        lassign [[lindex $loads 0] getAvgXY] found x y
+        insert_clock_buffer $delay_buffer "clkbuf_leaf_delay_${pass}_[incr early]" $net $loads $x $y
+    }
+    puts [format "cts: leaf pass %d, registers from %.0f to %.0f ps, 90th percentile %.0f ps, %d leaves delayed" \
+        $pass [lindex $all 0] [lindex $all end] $target $early]
+    if {!$early} break
+}
+
+# Read a block's insertion delay at SS from its timing view: the mean of
+# min_clock_tree_path and max_clock_tree_path on its clock pin
+proc block_insertion {lib_file} {
+    set text [read [set handle [open $lib_file]]][close $handle]
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list TYPE $type] {timing_type\s*:\s*TYPE;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
+        if {![regexp $pattern $text -> value]} { error "cts: no $type in $lib_file" }
+        lappend values $value
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+set insertion [block_insertion [lindex [dict get $block_libs SS] 0]]
+
+# Balance the register tree against the blocks' registers, which sit one
+# insertion delay behind the block pins: delay whichever side is early, one
+# buffer a pass, at the root of its own branch. Both hang from the root net.
+set register_roots {}
+set trunk_roots {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match clkbuf_trunk_* [[$iterm getInst] getName]]} {
+        lappend trunk_roots $iterm
+    } else {
+        lappend register_roots $iterm
+    }
+}
+if {![llength $register_roots]} { error "cts: no register tree on [$clock_net getName]" }
+set register_window 15.0
+set register_feed $clock_net
+set trunk_feed $clock_net
+for {set pass 1} {$pass <= 40} {incr pass} {
+    estimate_parasitics -placement
+    set register_median [median [lmap pin $register_clocks { get_property $pin arrival_max_rise }]]
+    set block_pins [expr {[tcl::mathop::+ {*}[lmap iterm $block_clock_pins { pin_arrival $iterm }]] / [llength $block_clock_pins]}]
+    set block_registers [expr {$block_pins + $insertion}]
+    puts [format "cts: block balance pass %d, registers' median %.0f ps, blocks' registers %.0f ps (pins %.0f + insertion %.0f)" \
+        $pass $register_median $block_registers $block_pins $insertion]
+    if {$register_median < $block_registers - $register_window} {
+        set register_feed [insert_clock_buffer $delay_buffer "clkbuf_register_delay_$pass" \
+            $register_feed $register_roots $root_x $root_y]
+    } elseif {$register_median > $block_registers + $register_window} {
+        set trunk_feed [insert_clock_buffer $delay_buffer "clkbuf_trunk_delay_$pass" \
+            $trunk_feed $trunk_roots $root_x $root_y]
+    } else {
+        break
+    }
+}
+
+# Shift the blocks' clock against the registers by the setup slack of the
+# blocks' port paths. Delaying the trunk helps the paths from the input
+# ports into a block (in_*) and costs those from it to the output ports
+# (out_*), so the trunk or the register tree is delayed by one strong buffer
+# a pass while one side misses and the other has a step to spare. Only
+# port paths are weighed, because they are wire and budget alone, while the
+# links to the column still wait for repair.
+set block_inputs {}
+set block_outputs {}
+foreach iterm $block_clock_pins {
+    foreach other [[$iterm getInst] getITerms] {
+        if {[$other getNet] eq "NULL"} continue
+        set name [[$other getMTerm] getName]
+        if {[string match in_* $name]} { lappend block_inputs [sta::find_pin [$other getName]] }
+        if {[string match out_* $name]} { lappend block_outputs [sta::find_pin [$other getName]] }
+    }
+}
+proc worst_slack_of {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
+set skew_step 30.0
+for {set pass 1} {$pass <= 6} {incr pass} {
+    estimate_parasitics -placement
+    set into [worst_slack_of $block_inputs]
+    set out_of [worst_slack_of $block_outputs]
+    puts [format "cts: skew pass %d, worst setup from the input ports %.1f ps, to the output ports %.1f ps" $pass $into $out_of]
+    if {$into < 0 && $into < $out_of - $skew_step} {
+        set trunk_feed [insert_clock_buffer $trunk_buffer "clkbuf_trunk_skew_$pass" \
+            $trunk_feed $trunk_roots $root_x $root_y]
+    } elseif {$out_of < 0 && $out_of < $into - $skew_step} {
+        set register_feed [insert_clock_buffer $trunk_buffer "clkbuf_register_skew_$pass" \
+            $register_feed $register_roots $root_x $root_y]
+    } else {
+        break
+    }
+}

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+JOBS=${SIGNOFF_JOBS:-8}
+STEP_PREFIX=signoff
+source scripts/steps.sh
+
+# Run the sign-off command on a level, and pass only on SIGNOFF PASS
+verdict() {
+    local level=$1
+    local log=build/signoff/$level.log
+    signoff run signoff/$level.toml -j "$JOBS" 2>&1 | tee "$log"
+    grep -q "^SIGNOFF PASS" "$log"
+}
+
+mkdir -p build/signoff
+
+# The command, copy first, since the top's run reads the copy's
+step signoff-cr_slice verdict cr_slice
+step signoff-cr_top verdict cr_top
+
+# The project's own checks on what the command and the flow wrote
+step scan-shift-cr_slice scripts/scan_shift.sh cr_slice
+step scan-shift-cr_top scripts/scan_shift.sh cr_top
+step four-state scripts/four_state.sh
+step flat-timing scripts/flat_timing.sh
+step slvt-share scripts/slvt_share.sh
+step utilization scripts/utilization.sh
+step correlation-cr_slice env LEVEL=cr_slice openroad -no_init -no_splash -exit scripts/correlation.tcl
+step correlation-cr_top env LEVEL=cr_top openroad -no_init -no_splash -exit scripts/correlation.tcl
+step stage-margins-cr_slice python3 scripts/stage_margins.py cr_slice
+step stage-margins-cr_top python3 scripts/stage_margins.py cr_top
+
+finish
