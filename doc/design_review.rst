@@ -164,9 +164,10 @@ way after they were built. These rows are the faults shown.
        is placed near the copies' reset flop in the column, so the hop between them takes
        about 600 ps and leaves the first stage about 360 ps to resolve.
      - medium
-     - Open in the routed top of this release. Place both stages together near the reset
-       flop; the 1 ns bound from the pin has room for the wire.
-     - timing from the first to the second stage
+     - Both stages of each reset synchronizer are now fixed side by side beside their pin,
+       with the export registers, and the second stage drives the column over a whole
+       cycle.
+     - the top's floorplan log; timing from the first to the second stage
    * - T3
      - The trunk balance compares the median of the top's registers with the midpoint of the
        copy view's insertion delays, while the port budgets count from the mean, and the

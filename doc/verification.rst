@@ -92,14 +92,40 @@ sign-off's coverage check, which CI runs. Not covered: the default arm of a case
 in ``rtl/cr_freq_loop.sv`` (lines 134 to 137), which no case drives to the edge of the
 pull-in range.
 
+Mutants of the copy
+-------------------
+
+The copy's own sign-off run (r08) caught enough of its mutants, with three survivors that
+were read and not answered by a new test:
+
+* ``rtl/cr_sram_128x64.sv`` line 13, lane 7's write enable stuck at 1. The extra writes land
+  in rows that are written in a bubble cycle, and such a row is read only as a bubble,
+  whose output is forced to zero, so no test of the specified behaviour can see them.
+* ``rtl/cr_block_estimator.sv`` line 78, the reset of ``window_valid`` and of
+  ``west_valid_stage8`` stuck off. During a reset of the clk domain the valid inputs are
+  low for 16 cycles, which flushes both through their pipelines, so by this reasoning the
+  reset of these two registers cannot be seen. It was not proven.
+
+Four-state and scan simulation
+------------------------------
+
+``scripts/four_state.sh`` runs the RTL of the top in Icarus from unknown state through both
+resets from power-up, each reset alone and both together, at their minimum lengths, and
+checks that no control output is unknown from the first cycle after each reset (40 checks,
+all pass). Releasing ``rst_n`` at power-up before the ring domain's first reset left
+``dm_slip`` unknown, which led to the specification's power-up order; that case is kept in
+``tests/cases/four_state_powerup_order.args`` and fails.
+
+``scripts/scan_shift.sh LEVEL`` flushes a pseudo-random pattern through every scan chain of a
+level's final netlist in Verilator, with ``scan_en`` held at 1 and both clocks at 10 ns, and
+checks each chain's length and polarity against ``build/LEVEL/reports/scan_chains.rpt``. It
+passes the copy's 8 chains (r08). The simulation has no delays, so it says nothing of shift
+timing, which sign-off's shift mode covers.
+
 Known gaps
 ----------
 
 * ``SLIP_COUNT`` saturating at 0xFFFF is not reached by any run (it needs about 65,000 slip
   words).
 * The loop filter's clamp at +8191 is not reached by any case.
-* The four-state simulation in Icarus, in which no control output may be unknown after reset,
-  has not run on the whole block: Icarus 13 rejects the variable array index inside the
-  ``always_comb`` loop of ``rtl/cr_unwrap.sv``. The copy alone passed a four-state run in
-  Icarus during unit testing, outside the repository.
-* The gate-level runs of sign-off (``gatesim``) have not been run.
+* The three survivors of the copy's mutant run above have no test of their own.

@@ -97,3 +97,30 @@ proc report_corners {stage} {
     record_metrics $stage [dict merge $figures [added_cells]]
     puts "report: $timing"
 }
+
+# Fill the rows with plain fillers of every flavour, since each flavour's
+# implant must be continued. Decaps carry M1 of their own, which the routed
+# pin access may already use.
+proc fill_rows {} {
+    global tech_repair_vts tech_fill_cells tech_vt_tag
+    set fillers {}
+    foreach vt $tech_repair_vts {
+        foreach name [lsearch -all -inline $tech_fill_cells FILLER*] {
+            lappend fillers [regsub {_[A-Z]+$} $name _$tech_vt_tag($vt)]
+        }
+    }
+    filler_placement $fillers
+    check_placement
+    global_connect
+}
+
+# Extract the routed wires with the platform's rules, one set for both
+# corners, write them as a stage's SPEF and time on them
+proc extract_stage {name} {
+    global level level_dir tech_platform
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $tech_platform/rcx_patterns.rules
+    write_spef $level_dir/$name.spef
+    foreach corner {SS FF} { read_spef -corner $corner $level_dir/$name.spef }
+    read_sdc constraints/${level}_flow.sdc
+}

@@ -5,7 +5,7 @@ STAGE_CPUS ?= 9-14
 export STAGE_THREADS ?= 6
 PINNED := taskset -c $(STAGE_CPUS) $(OPENROAD)
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route final eco gds picture
 
 # Stages
 $(eval $(call stage,4_1_cts,4_1_cts.odb,$(PINNED) flow/cts.tcl,\
@@ -21,9 +21,18 @@ $(eval $(call stage,5_2_route,5_2_route.odb,$(PINNED) flow/route_detail.tcl,\
 $(eval $(call stage,6_final,6_final.odb,$(PINNED) flow/route_final.tcl,\
     $(LEVEL_DIR)/5_2_route.odb flow/route_final.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON)))
 
+# Timing ECO on a routed level: hold repair on the extracted wires, then
+# routing of the changed nets. It is not yet part of the GDS chain: on the
+# top its detailed route started over on every net (run r10).
+$(eval $(call stage,6_eco,6_eco.odb,$(PINNED) flow/eco.tcl,\
+    $(LEVEL_DIR)/6_final.odb flow/eco.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON)))
+FINAL_STAGE := 6_final
+
 # GDS from the final DEF, with the kit's cells merged in as instances. The
 # DEF and SPEF are written with the final database.
 $(LEVEL_DIR)/6_final.def $(LEVEL_DIR)/6_final.spef: $(LEVEL_DIR)/6_final.odb
+	@test -f $@
+$(LEVEL_DIR)/6_eco.def $(LEVEL_DIR)/6_eco.spef: $(LEVEL_DIR)/6_eco.odb
 	@test -f $@
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -34,11 +43,11 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gd
 GDS_LEFS += $(foreach block,$(BLACKBOXES),build/$(block)/abstract/$(block).lef)
 GDS_CELLS += $(foreach block,$(BLACKBOXES),build/$(block)/6_final.gds)
 GDS_EMPTY := fake.*
-STREAM := taskset -c $(STAGE_CPUS) klayout -zz -rd in_def=$(LEVEL_DIR)/6_final.def \
+STREAM := taskset -c $(STAGE_CPUS) klayout -zz -rd in_def=$(LEVEL_DIR)/$(FINAL_STAGE).def \
     -rd out_gds=$(LEVEL_DIR)/6_final.gds -rd top=$(LEVEL) -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
     -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -r flow/stream_gds.py
 $(eval $(call stage,6_gds,6_final.gds,$(STREAM),\
-    $(LEVEL_DIR)/6_final.def flow/stream_gds.py $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) $(GDS_CELLS),\
+    $(LEVEL_DIR)/$(FINAL_STAGE).def flow/stream_gds.py $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) $(GDS_CELLS),\
     GDS_EMPTY=$(GDS_EMPTY)))
 
 cts: $(LEVEL_DIR)/reports/4_cts_timing.rpt
@@ -56,5 +65,14 @@ final: $(LEVEL_DIR)/6_final.odb
 	@grep -h "^final:" $(LOGS)/6_final.log
 	@cat $(LEVEL_DIR)/reports/6_final.metrics
 
+eco: $(LEVEL_DIR)/6_eco.odb
+	@grep -h "^eco:" $(LOGS)/6_eco.log
+
 gds: $(LEVEL_DIR)/6_final.gds
 	@grep -h "^stream_gds:" $(LOGS)/6_gds.log | grep -v merging
+
+# Picture of the routed level for runs/, written by hand after a decisive
+# run and kept small with an 8-bit palette
+picture: $(LEVEL_DIR)/6_final.odb
+	PICTURE=$(LEVEL_DIR)/6_final.png PICTURE_WIDTH=$(if $(BLACKBOXES),1000,400) $(OPENROAD) flow/picture.tcl
+	klayout -zz -rd src=$(LEVEL_DIR)/6_final.png -rd dst=runs/$(LEVEL)_route.png -r flow/png_palette.py

@@ -128,3 +128,27 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 52,821
      - 6,607
      - 53.3%
+   * - r09
+     - cr_top
+     - 2578aff (after four failed tries, see its record)
+     - detailed route, fill, extraction
+     - -47.2 (extracted; +27.4 at global route)
+     - -47.2
+     - -44.1 (FF, extracted)
+     - 0
+     - 0 (router)
+     - 9,362 of its own (placed)
+     - 1,124 (placed)
+     - 3.7% of its rows
+   * - r10
+     - cr_top
+     - r09's layout, whole sign-off run, ECO tried, flat timing
+     - sign-off fails: slack, electrical, clocks, ir, record
+     - -47.2 (SS); flat -40.7
+     - -47.2
+     - -44.1 (FF); flat -62.2 (SS)
+     - 0
+     - 0 (router, deck)
+     - 9,362 of its own (placed)
+     - 1,124 (placed)
+     - 3.7% of its rows

@@ -59,3 +59,6 @@ set place_repair_setup 1
 # Without it the valid and link nets ran along the strips on M2 and M4 at
 # four to five times M7's resistance, about 95 ps a 115 um repeater stage.
 set grt_options {-critical_nets_percentage 30 -resistance_aware}
+
+# Timing ECO on the routed top, on extracted wires
+set eco_hold_margin 10
