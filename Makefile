@@ -43,10 +43,12 @@ $(HASH)/$(1): $(4) FORCE
 endef
 
 # Technology set-up
-TECH := $(TECH_DIR)/asap7.tcl $(TECH_DIR)/rc.tcl
+TECH_FILES := $(TECH_DIR)/asap7.tcl $(foreach level,cr_slice cr_top,$(TECH_DIR)/rc_$(level).tcl \
+              $(TECH_DIR)/margins_$(level).tcl)
+TECH := $(TECH_DIR)/asap7.tcl $(TECH_DIR)/rc_$(LEVEL).tcl $(TECH_DIR)/margins_$(LEVEL).tcl
 TECH_INPUTS := flow/tech/build_tech.py $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl \
                $(PLATFORM)/rcx_patterns.rules
-$(TECH) &: $(TECH_DIR)/.hash
+$(TECH_FILES) &: $(TECH_DIR)/.hash
 	python3 flow/tech/build_tech.py --out $(TECH_DIR)
 $(TECH_DIR)/.hash: $(TECH_INPUTS) FORCE
 	@$(STAMP) $@ $(TECH_INPUTS)
@@ -54,7 +56,8 @@ $(TECH_DIR)/.hash: $(TECH_INPUTS) FORCE
 # Views of the hardened blocks inside this level. Each is rebuilt first by
 # its own level's make, which redoes only what changed in that level.
 BLOCK_VIEWS := $(foreach block,$(BLACKBOXES),build/$(block)/abstract/$(block).lef \
-    $(foreach corner,SS TT FF,build/$(block)/abstract/$(block)_$(corner).lib))
+    $(foreach corner,SS TT FF,build/$(block)/abstract/$(block)_$(corner).lib \
+    build/$(block)/abstract/$(block)_$(corner).latency))
 ifneq ($(BLOCK_VIEWS),)
 $(BLOCK_VIEWS) &: FORCE
 	@for block in $(BLACKBOXES); do $(MAKE) --no-print-directory abstract LEVEL=$$block || exit 1; done

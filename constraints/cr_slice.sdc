@@ -11,6 +11,10 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock-pin slew limit of the sign-off at the typical corner, held at every
+# corner so that the tree is built to it at SS
+set_max_transition -clock_path 60 [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -47,8 +51,12 @@ if {$cr_mode eq "shift"} {
 } else {
     # Front end and demapper take the top's 450 and 500 ps, plus 50 ps for
     # the top's port buffer and strip wiring
-    set_input_delay {*}$outside -max 500 [get_ports {in_data[*] in_valid}]
+    set_input_delay {*}$outside -max 500 [get_ports {in_data[*]}]
     set_output_delay {*}$outside -max 550 [get_ports {out_data[*]}]
+
+    # The valid reaches only one register inside the copy, so the top's wire
+    # from the middle of the north edge to the end copies gets 250 ps
+    set_input_delay {*}$outside -max 700 [get_ports in_valid]
 
     # Neighbor links and scan chains: each copy gets about half the cycle,
     # and the 10 um channel and the skew between copies take the other 50 ps

@@ -13,6 +13,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
+# Clock-pin slew limit of the sign-off at the typical corner, held at every
+# corner so that the tree is built to it at SS
+set_max_transition -clock_path 60 [get_clocks {clk ring_clk}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

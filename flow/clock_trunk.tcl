@@ -9,12 +9,15 @@
 # wire RC turns out to be after routing.
 set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set delay_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set leaf_buffer [$db findMaster BUFx8_ASAP7_75t_L]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set root_box [$clock_port getBBox]
 set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
 set strip_gap [dbu 1.0]
-set max_segment [dbu 120.0]
+# Segments of 80 um keep the trunk's slew under the clock limit at SS with
+# room for extraction. At 120 um the estimate read 67 ps.
+set max_segment [dbu 80.0]
 
 # Add a buffer between a net and the pins it should drive
 proc insert_clock_buffer {master name feed loads x y} {
@@ -117,31 +120,35 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     dict for {net members} [leaf_groups $register_clocks] {
         if {[median [lmap member $members { lindex $member 1 }]] > $target - $leaf_window} continue
         set loads [lmap member $members { lindex $member 0 }]
-        lassign [[lindex $loads 0] getAvgXY] found x y
-        insert_clock_buffer $delay_buffer "clkbuf_leaf_delay_${pass}_[incr early]" $net $loads $x $y
+        set xs {}
+        set ys {}
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        insert_clock_buffer $leaf_buffer "clkbuf_leaf_delay_${pass}_[incr early]" $net $loads $x $y
     }
     puts [format "cts: leaf pass %d, registers from %.0f to %.0f ps, 90th percentile %.0f ps, %d leaves delayed" \
         $pass [lindex $all 0] [lindex $all end] $target $early]
     if {!$early} break
 }
 
-# Read a block's insertion delay at SS from its timing view: the mean of
-# min_clock_tree_path and max_clock_tree_path on its clock pin
-proc block_insertion {lib_file} {
-    set text [read [set handle [open $lib_file]]][close $handle]
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set pattern [string map [list TYPE $type] {timing_type\s*:\s*TYPE;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
-        if {![regexp $pattern $text -> value]} { error "cts: no $type in $lib_file" }
-        lappend values $value
-    }
-    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+# Read a block's mean register latency at SS, measured on its own extracted
+# wires when its views were written
+proc block_latency {file} {
+    set value [string trim [read [set handle [open $file]]][close $handle]]
+    if {![string is double -strict $value]} { error "cts: no latency in $file" }
+    return $value
 }
-set insertion [block_insertion [lindex [dict get $block_libs SS] 0]]
+set insertion [block_latency [dict get $block_latency_files SS]]
 
 # Balance the register tree against the blocks' registers, which sit one
-# insertion delay behind the block pins: delay whichever side is early, one
-# buffer a pass, at the root of its own branch. Both hang from the root net.
+# latency behind the block pins: delay whichever side is early, one buffer a
+# pass, at the root of its own branch. Both hang from the root net. Both
+# sides are compared by their mean, from which the port budgets count.
 set register_roots {}
 set trunk_roots {}
 foreach iterm [$clock_net getITerms] {
@@ -158,61 +165,18 @@ set register_feed $clock_net
 set trunk_feed $clock_net
 for {set pass 1} {$pass <= 40} {incr pass} {
     estimate_parasitics -placement
-    set register_median [median [lmap pin $register_clocks { get_property $pin arrival_max_rise }]]
+    set register_arrivals [lmap pin $register_clocks { get_property $pin arrival_max_rise }]
+    set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
     set block_pins [expr {[tcl::mathop::+ {*}[lmap iterm $block_clock_pins { pin_arrival $iterm }]] / [llength $block_clock_pins]}]
     set block_registers [expr {$block_pins + $insertion}]
-    puts [format "cts: block balance pass %d, registers' median %.0f ps, blocks' registers %.0f ps (pins %.0f + insertion %.0f)" \
-        $pass $register_median $block_registers $block_pins $insertion]
-    if {$register_median < $block_registers - $register_window} {
+    puts [format "cts: block balance pass %d, registers' mean %.0f ps, blocks' registers %.0f ps (pins %.0f + latency %.0f)" \
+        $pass $register_mean $block_registers $block_pins $insertion]
+    if {$register_mean < $block_registers - $register_window} {
         set register_feed [insert_clock_buffer $delay_buffer "clkbuf_register_delay_$pass" \
             $register_feed $register_roots $root_x $root_y]
-    } elseif {$register_median > $block_registers + $register_window} {
-        set trunk_feed [insert_clock_buffer $delay_buffer "clkbuf_trunk_delay_$pass" \
+    } elseif {$register_mean > $block_registers + $register_window} {
+        set trunk_feed [insert_clock_buffer $trunk_buffer "clkbuf_trunk_delay_$pass" \
             $trunk_feed $trunk_roots $root_x $root_y]
-    } else {
-        break
-    }
-}
-
-# Shift the blocks' clock against the registers by the setup slack of the
-# blocks' port paths. Delaying the trunk helps the paths from the input
-# ports into a block (in_*) and costs those from it to the output ports
-# (out_*), so the trunk or the register tree is delayed by one strong buffer
-# a pass while one side misses and the other has a step to spare. Only
-# port paths are weighed, because they are wire and budget alone, while the
-# links to the column still wait for repair.
-set block_inputs {}
-set block_outputs {}
-foreach iterm $block_clock_pins {
-    foreach other [[$iterm getInst] getITerms] {
-        if {[$other getNet] eq "NULL"} continue
-        set name [[$other getMTerm] getName]
-        if {[string match in_* $name]} { lappend block_inputs [sta::find_pin [$other getName]] }
-        if {[string match out_* $name]} { lappend block_outputs [sta::find_pin [$other getName]] }
-    }
-}
-proc worst_slack_of {pins} {
-    set worst 1e9
-    foreach pin $pins {
-        set slack [get_property $pin slack_max]
-        if {$slack < $worst} { set worst $slack }
-    }
-    return $worst
-}
-set ::clock_tree_built 1
-read_sdc constraints/${level}_flow.sdc
-set skew_step 30.0
-for {set pass 1} {$pass <= 6} {incr pass} {
-    estimate_parasitics -placement
-    set into [worst_slack_of $block_inputs]
-    set out_of [worst_slack_of $block_outputs]
-    puts [format "cts: skew pass %d, worst setup from the input ports %.1f ps, to the output ports %.1f ps" $pass $into $out_of]
-    if {$into < 0 && $into < $out_of - $skew_step} {
-        set trunk_feed [insert_clock_buffer $trunk_buffer "clkbuf_trunk_skew_$pass" \
-            $trunk_feed $trunk_roots $root_x $root_y]
-    } elseif {$out_of < 0 && $out_of < $into - $skew_step} {
-        set register_feed [insert_clock_buffer $trunk_buffer "clkbuf_register_skew_$pass" \
-            $register_feed $register_roots $root_x $root_y]
     } else {
         break
     }

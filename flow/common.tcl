@@ -1,6 +1,7 @@
 # Shared OpenROAD set-up
 source $::env(TECH_DIR)/asap7.tcl
 set level $::env(LEVEL)
+source $::env(TECH_DIR)/margins_$level.tcl
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 file mkdir $reports
@@ -35,7 +36,7 @@ proc read_constraints {} {
     global level tech_dont_use
     set_dont_use $tech_dont_use
     read_sdc constraints/${level}_flow.sdc
-    source $::env(TECH_DIR)/rc.tcl
+    source $::env(TECH_DIR)/rc_$level.tcl
 }
 
 # Open a stage's checkpoint with its timing set-up

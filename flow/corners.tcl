@@ -18,7 +18,7 @@ proc open_corners {name {tree_built 0}} {
     }
     set_dont_use $tech_dont_use
     read_sdc constraints/${level}_flow.sdc
-    source $::env(TECH_DIR)/rc.tcl
+    source $::env(TECH_DIR)/rc_$level.tcl
     if {$tree_built} {
         set_propagated_clock [all_clocks]
         estimate_parasitics -placement

@@ -42,6 +42,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
     -repair_clock_nets {*}$cts_options
 set_propagated_clock [all_clocks]
 
+# Split the leaf nets that miss the clock slew limit
+source flow/clock_slew.tcl
+
 # Follow a clock pin up through the tree's buffers to its source: the clock
 # gate that drives it, "port" for the free-running tree, or "" otherwise
 proc clock_source {iterm} {

@@ -3,8 +3,10 @@ source flow/common.tcl
 open_stage 3_2_stitch
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout
-repair_design -verbose
+# Repair slew, capacitance and fanout, with 20% of the slew limit kept back.
+# Extraction of the top's long strip nets read up to 40% more slew than the
+# estimate in r10, and the repair after global route closes the rest.
+repair_design -slew_margin 20 -verbose
 estimate_parasitics -placement
 
 # Repair setup where the level asks for it, down to the margin kept for the

@@ -9,7 +9,7 @@ PINNED := taskset -c $(STAGE_CPUS) $(OPENROAD)
 
 # Stages
 $(eval $(call stage,4_1_cts,4_1_cts.odb,$(PINNED) flow/cts.tcl,\
-    $(LEVEL_DIR)/3_place.odb flow/cts.tcl flow/corners.tcl $(if $(BLACKBOXES),flow/clock_trunk.tcl) $(COMMON)))
+    $(LEVEL_DIR)/3_place.odb flow/cts.tcl flow/clock_slew.tcl flow/corners.tcl $(if $(BLACKBOXES),flow/clock_trunk.tcl) $(COMMON)))
 $(eval $(call stage,4_2_repair,4_cts.odb,$(PINNED) flow/cts_repair.tcl,\
     $(LEVEL_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/corners.tcl $(COMMON)))
 $(eval $(call stage,4_3_report,reports/4_cts_timing.rpt,$(PINNED) flow/report_cts.tcl,\

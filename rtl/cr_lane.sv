@@ -7,7 +7,7 @@ module cr_lane
 ) (
   input  logic                        clk,
   input  logic                        scan_en,
-  input  logic [7:1]                  stage_enable,
+  input  logic [7:2]                  stage_enable,
   input  logic [2*SYMBOL_W-1:0]       symbol,
   input  logic [NCO_W-1:0]            base_phase,
   input  logic [NCO_W-1:0]            frequency,
@@ -21,7 +21,7 @@ module cr_lane
   localparam int PRODUCT_W = SYMBOL_W + TRIG_W - 1;
   localparam int SUM_W = PRODUCT_W + 1;
 
-  logic [7:1] stage_clock;
+  logic [7:2] stage_clock;
   logic [2*SYMBOL_W-1:0] symbol_stage1;
   logic [2*SYMBOL_W-1:0] symbol_stage2;
   logic [2*SYMBOL_W-1:0] symbol_stage3;
@@ -49,8 +49,8 @@ module cr_lane
   logic signed [SUM_W-1:0] sum_i;
   logic signed [SUM_W-1:0] sum_q;
 
-  // Gate each stage by the valid of the word it loads
-  for (genvar stage = 1; stage <= 7; stage++) begin : g_gate
+  // Gate each later stage by the valid of the word it loads
+  for (genvar stage = 2; stage <= 7; stage++) begin : g_gate
     cr_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_enable[stage]),
@@ -59,8 +59,10 @@ module cr_lane
     );
   end
 
-  // Input register
-  always_ff @(posedge stage_clock[1]) begin
+  // Load the input register in every cycle. The valid then reaches only a
+  // register's D pin in the copy, not a clock gate's enable, which leaves the
+  // top's wire from the north edge most of the cycle.
+  always_ff @(posedge clk) begin
     symbol_stage1 <= symbol;
   end
 

@@ -72,7 +72,7 @@ module cr_slice
     ) u_lane (
       .clk          (clk),
       .scan_en      (scan_en),
-      .stage_enable ({valid[6:1], in_valid}),
+      .stage_enable (valid[6:1]),
       .symbol       (in_data[lane*2*SYMBOL_W +: 2*SYMBOL_W]),
       .base_phase   (nco_phase),
       .frequency    (nco_freq),

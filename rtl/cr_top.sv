@@ -61,6 +61,8 @@ module cr_top
   logic [COPIES-1:0][FSUM_W-1:0]    est_fsum;
   logic [COPIES-1:0][PHASE_W-1:0]   est_phase;
   logic [COPIES-1:0]                est_valid;
+  logic                             block_valid_previous;
+  logic [COPIES-1:0]                block_valid;
   logic [COPIES-1:0][NCO_W-1:0]     cor_nco_phase;
   logic [NCO_W-1:0]                 cor_nco_freq;
   logic [COPIES-1:0][BPHASE_W-1:0]  cor_block_phase;
@@ -400,13 +402,27 @@ module cr_top
     .base_frequency(cor_nco_freq)
   );
 
+  // Copies 1 to 7 judge the same word, and copy 0 the word before, since its
+  // window closes the previous row. Take the valid of the copy beside the
+  // column and delay it for copy 0, rather than gathering all eight across
+  // the row into the unwrap's clock gate.
+  always_ff @(posedge clk) begin
+    if (!top_reset_n) begin
+      block_valid_previous <= 1'b0;
+    end else begin
+      block_valid_previous <= est_valid[4];
+    end
+  end
+
+  assign block_valid = {{(COPIES-1){est_valid[4]}}, block_valid_previous};
+
   // Block phase unwrap
   cr_unwrap u_unwrap (
     .clk(clk),
     .rst_n(top_reset_n),
     .scan_en(scan_en),
     .estimate_phase(est_phase),
-    .estimate_valid(est_valid),
+    .estimate_valid(block_valid),
     .slip_threshold(slip_threshold),
     .block_phase(cor_block_phase),
     .word_slip(word_slip)

@@ -152,6 +152,18 @@ def read_rc(path):
     return layers
 
 
+def read_via_rc(path):
+    """Cut resistance of an rc.tcl, in kohm per cut."""
+    vias = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            options = dict(zip(words[1::2], words[2::2]))
+            if words and words[0] == "set_layer_rc" and "-via" in options:
+                vias[options["-via"]] = float(options.get("-resistance", "nan"))
+    return vias
+
+
 def elmore(net, loads, restore_pin_caps):
     """Elmore delay in ps from the driver to the slowest load, with the loads'
     Liberty capacitance. Returns None when the network has no single driver."""
@@ -369,13 +381,17 @@ def main():
 
     # Layers: routed and estimated length, set-up figures and fitted factors
     names = sorted(results)
+    cut_names = sorted({key for by_layer in routed.values() for key in by_layer if key.endswith(":cut")},
+                       key=lambda name: int(name[1:-4]))
     routed_rows = [[routed[name].get(layer, 0.0) for layer in layer_names]
                    + [sum(value for key, value in routed[name].items() if key.endswith(":cut"))]
                    for name in names]
+    cut_rows = [[routed[name].get(cut, 0.0) for cut in cut_names] for name in names]
     extracted_cap = [results[name]["extracted"][0] for name in names]
     extracted_res = [results[name]["extracted"][2] for name in names]
     effective_cap = fit([row[:-1] for row in routed_rows], extracted_cap)
     effective_res = fit(routed_rows, extracted_res)
+    effective_cut = fit([row[:-1] + cuts for row, cuts in zip(routed_rows, cut_rows)], extracted_res)
     say("Layers, over the compared nets (length in um, r in ohm/um, c in fF/um):")
     header = (f"{'layer':6} {'routed':>10} {'estimated':>10} {'set-up r':>9} {'fit r':>7}"
               f" {'set-up c':>9} {'fit c':>7}")
@@ -404,6 +420,12 @@ def main():
     if estimated_length:
         line += f" {shown(res_factor[-1], 9, 3)}"
     say(line)
+    # Each cut layer on its own, below the wire layer of the same number
+    for at, cut in enumerate(cut_names):
+        via = f"V{int(cut[1:-4])}"
+        count = sum(row[at] for row in cut_rows)
+        set_up = read_via_rc(args.rc).get(via, math.nan) * 1e3
+        say(f"{via:6} {count:10.0f} {'':>10} {shown(set_up, 9, 2)} {shown(effective_cut[len(layer_names) + at] * 1e3, 7, 2)}")
     say("Cuts are counted, and their fit r is in ohm per cut.")
     say("Fit r and c are the extraction's own figures per um of routed length, by least squares over")
     say("the nets. The factors scale the set-up's figures so that the estimate, with its own lengths,")

@@ -7,7 +7,7 @@ set_thread_count 2
 
 set out_dir build/correlation/$level
 if {[info exists ::env(CORRELATION_DIR)]} { set out_dir $::env(CORRELATION_DIR) }
-set rc_file $::env(TECH_DIR)/rc.tcl
+set rc_file $::env(TECH_DIR)/rc_$level.tcl
 if {[info exists ::env(RC_FILE)]} { set rc_file $::env(RC_FILE) }
 set extracted $level_dir/6_final.spef
 if {[info exists ::env(EXTRACTED_SPEF)]} { set extracted $::env(EXTRACTED_SPEF) }

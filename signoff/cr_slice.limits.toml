@@ -26,3 +26,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 5.0 }
+
+# outline at RTL freeze: core 100.0 x 135.5 um from 52% utilization of the frozen netlist, die 104.328 x 139.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 14600.0

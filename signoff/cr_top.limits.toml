@@ -85,3 +85,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 64.0
+
+# outline at RTL freeze: eight copies of 104.328 x 139.86 um in one row, channels of at most 12 um,
+# the central column and strips; 995.76 x 152.82 um with 10.152 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 154200.0

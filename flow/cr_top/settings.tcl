@@ -9,6 +9,10 @@ set block_libs [dict create \
     SS [list $copy_views/cr_slice_SS.lib] \
     TT [list $copy_views/cr_slice_TT.lib] \
     FF [list $copy_views/cr_slice_FF.lib]]
+set block_latency_files [dict create \
+    SS $copy_views/cr_slice_SS.latency \
+    TT $copy_views/cr_slice_TT.latency \
+    FF $copy_views/cr_slice_FF.latency]
 
 # Floorplan, um. Every size is snapped to the grid that keeps the copies on
 # the rows and their pins on the top's tracks.

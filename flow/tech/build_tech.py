@@ -24,15 +24,46 @@ LEVEL_LAYERS = {
     "cr_top": {"signal": ("M2", "M7"), "clock": ("M4", "M7"), "supply": "M9"},
 }
 
-# Setup margins in ps for each repair step, a first guess to be measured.
-# Placement carries the legalization and detour loss seen on this kit at
-# size, the tree step the skew that the ideal clock hid, and global route
-# only the last correlation error. Hold keeps the 4 to 6 ps by which flat
-# timing of the top saw a block's hold worse than the block alone, on top of
-# the 8 ps that the copy's fast-corner hold lost from global route to
-# extraction in r05 (10 ps repaired, 2.2 ps signed).
-SETUP_MARGIN = {"place": 60, "cts": 30, "grt": 15}
-HOLD_MARGIN = {"cts": 20, "grt": 18}
+# Pre-route RC factors on the platform's set_layer_rc figures, by level,
+# each fitted on that level's own routed extraction (doc/correlation.rst).
+# The copy's set comes from the least-squares fit of r07, with the resistance
+# raised by the delay scale of 1.155; the top's from the fit of r09. A layer
+# or cut that the level's compared nets do not use keeps the platform's
+# figures. V7 and V8 carry only the supply mesh.
+RC_FACTORS = {
+    "cr_slice": {
+        "M2": (1.04, 0.84), "M3": (1.03, 0.85), "M4": (1.15, 0.77), "M5": (1.14, 0.76),
+        "V1": 1.08, "V2": 1.08, "V3": 1.08, "V4": 1.08,
+    },
+    "cr_top": {
+        "M2": (1.00, 0.87), "M3": (1.00, 0.74), "M4": (1.06, 1.03), "M5": (1.00, 0.70),
+        "M6": (1.01, 0.73), "M7": (1.10, 1.61),
+        "V1": 1.03, "V2": 1.03, "V3": 1.03, "V4": 1.04, "V5": 1.03, "V6": 1.05,
+    },
+}
+
+# Setup margins in ps for each repair step, by level. The copy's losses from
+# each stage to the routed slack of r07 were below zero at every stage, so
+# with the fitted estimate a stage should predict the routed slack to within
+# its path error (4 ps at global route). The margins keep 10 to 15 ps over
+# that, because the repair stops at its margin and the routed copy must still
+# meet setup at sign-off. The top's loss in r09 came from one path that the
+# RTL no longer has, so its margins stay at the first guess until its rebuild
+# is measured.
+SETUP_MARGIN = {
+    "cr_slice": {"place": 10, "cts": 15, "grt": 15},
+    "cr_top": {"place": 60, "cts": 30, "grt": 15},
+}
+
+# Hold margins in ps. The copy lost 13.6 ps of fast-corner hold from global
+# route to extraction in r07 (18 ps repaired, 4.4 ps routed), and flat timing
+# of the top takes another 4 to 6 ps from a block's registers. A margin of
+# 24 ps leaves about 10 ps at the copy's sign-off, which covers the flat
+# loss. At 30 ps the copy took 3,200 more hold buffers (r11, stopped).
+HOLD_MARGIN = {
+    "cr_slice": {"cts": 24, "grt": 24},
+    "cr_top": {"cts": 20, "grt": 18},
+}
 
 MACROS = ["fakeregfile_128x64"]
 CORNERS = {"SS": "WC", "TT": "TC", "FF": "BC"}
@@ -171,34 +202,42 @@ def main():
         emit(f"set tech_top_layer({level}) {layers['signal'][1]}")
         emit(f"set tech_supply_layer({level}) {layers['supply']}")
     emit("")
-    emit("# Repair margins in ps, first guesses")
-    for stage, value in SETUP_MARGIN.items():
-        emit(f"set tech_setup_margin({stage}) {value}")
-    for stage, value in HOLD_MARGIN.items():
-        emit(f"set tech_hold_margin({stage}) {value}")
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "asap7.tcl"), "w") as handle:
         handle.write("\n".join(out) + "\n")
 
-    # Pre-route RC, sourced after the libraries are read
+    # Pre-route RC of each level, sourced after the libraries are read
     layers, vias, wires = rc_figures(os.path.join(PLATFORM, "setRC.tcl"))
     rules = os.path.join(PLATFORM, "rcx_patterns.rules")
-    rc = ["# Pre-route RC in kohm/um and fF/um, written by flow/tech/build_tech.py"]
-    rc.append("# M1 to M7 and V1 to V8: the platform's setRC.tcl (its correlation on aes, cva6, ibex, riscv32i)")
-    for layer, (resistance, capacitance) in layers.items():
-        rc.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6e} -capacitance {capacitance:.6e}")
-    rc.append("# M8 and M9 carry only the supply mesh: resistance of the OpenRCX rules, zero spacing")
-    for number in (8, 9):
-        rc.append(f"set_layer_rc -layer M{number} -resistance {rcx_resistance(rules, number):.6e}")
-    for via, resistance in vias.items():
-        rc.append(f"set_layer_rc -via {via} -resistance {resistance:.6e}")
-    rc.append("# Signal wires: the platform's average over its layers")
-    rc.append("set_wire_rc -signal -resistance {:.6e} -capacitance {:.6e}".format(*wires["signal"]))
-    rc.append("# Clock wires run on M5, not at the platform's 51 ohm/um average")
-    rc.append("set_wire_rc -clock -resistance {:.6e} -capacitance {:.6e}".format(*layers["M5"]))
-    with open(os.path.join(args.out, "rc.tcl"), "w") as handle:
-        handle.write("\n".join(rc) + "\n")
-    print(f"tech: wrote {args.out}/asap7.tcl and rc.tcl")
+    for level, factors in RC_FACTORS.items():
+        rc = [f"# Pre-route RC of {level} in kohm/um and fF/um, written by flow/tech/build_tech.py",
+              "# M1 to M7 and V1 to V8: the platform's setRC.tcl, scaled by the factors fitted on this",
+              "# level's routed extraction"]
+        for layer, (resistance, capacitance) in layers.items():
+            res_factor, cap_factor = factors.get(layer, (1.0, 1.0))
+            rc.append(f"set_layer_rc -layer {layer} -resistance {resistance * res_factor:.6e}"
+                      f" -capacitance {capacitance * cap_factor:.6e}")
+        rc.append("# M8 and M9 carry only the supply mesh: resistance of the OpenRCX rules, zero spacing")
+        for number in (8, 9):
+            rc.append(f"set_layer_rc -layer M{number} -resistance {rcx_resistance(rules, number):.6e}")
+        for via, resistance in vias.items():
+            rc.append(f"set_layer_rc -via {via} -resistance {resistance * factors.get(via, 1.0):.6e}")
+        rc.append("# Signal wires before global route: the platform's average over its layers")
+        rc.append("set_wire_rc -signal -resistance {:.6e} -capacitance {:.6e}".format(*wires["signal"]))
+        rc.append("# Clock wires run on M5, not at the platform's 51 ohm/um average")
+        clock_res, clock_cap = factors.get("M5", (1.0, 1.0))
+        rc.append("set_wire_rc -clock -resistance {:.6e} -capacitance {:.6e}".format(
+            layers["M5"][0] * clock_res, layers["M5"][1] * clock_cap))
+        with open(os.path.join(args.out, f"rc_{level}.tcl"), "w") as handle:
+            handle.write("\n".join(rc) + "\n")
+
+        # Repair margins of the level
+        margins = [f"# Repair margins of {level} in ps, written by flow/tech/build_tech.py"]
+        margins += [f"set tech_setup_margin({stage}) {value}" for stage, value in SETUP_MARGIN[level].items()]
+        margins += [f"set tech_hold_margin({stage}) {value}" for stage, value in HOLD_MARGIN[level].items()]
+        with open(os.path.join(args.out, f"margins_{level}.tcl"), "w") as handle:
+            handle.write("\n".join(margins) + "\n")
+    print(f"tech: wrote {args.out}/asap7.tcl, and rc and margins of {', '.join(RC_FACTORS)}")
 
 
 if __name__ == "__main__":
