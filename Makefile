@@ -69,7 +69,7 @@ COMMON := flow/common.tcl flow/$(LEVEL)/settings.tcl $(TECH) \
 
 # Stages
 $(eval $(call stage,1_synth,1_synth.v,$(YOSYS) -c flow/synth.tcl,\
-    $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(TECH),\
+    $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(TECH_DIR)/asap7.tcl,\
     LEVEL=$(LEVEL) BLACKBOXES=$(BLACKBOXES) CLOCK_PS=$(CLOCK_PS)))
 $(eval $(call stage,2_1_floorplan,2_1_floorplan.odb,$(OPENROAD) flow/$(LEVEL)/floorplan.tcl,\
     $(LEVEL_DIR)/1_synth.v flow/$(LEVEL)/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(COMMON)))
@@ -80,7 +80,7 @@ $(eval $(call stage,3_1_gplace,3_1_gplace.odb,$(OPENROAD) flow/place_global.tcl,
 $(eval $(call stage,3_2_stitch,3_2_stitch.odb,$(OPENROAD) flow/scan_stitch.tcl,\
     $(LEVEL_DIR)/3_1_gplace.odb flow/scan_stitch.tcl flow/clock_port.tcl $(COMMON)))
 $(eval $(call stage,3_3_repair,3_3_repair.odb,$(OPENROAD) flow/place_repair.tcl,\
-    $(LEVEL_DIR)/3_2_stitch.odb flow/place_repair.tcl $(COMMON)))
+    $(LEVEL_DIR)/3_2_stitch.odb flow/place_repair.tcl flow/clock_port.tcl $(COMMON)))
 $(eval $(call stage,3_4_detail,3_place.odb,$(OPENROAD) flow/place_detail.tcl,\
     $(LEVEL_DIR)/3_3_repair.odb flow/place_detail.tcl $(COMMON)))
 $(eval $(call stage,3_5_report,reports/3_place_timing.rpt,$(OPENROAD) flow/report_place.tcl,\
@@ -154,5 +154,6 @@ clean:
 	rm -rf $(LEVEL_DIR)
 
 include flow/route.mk
+include flow/handoff.mk
 
 FORCE:

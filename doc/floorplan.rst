@@ -77,18 +77,46 @@ copies, and places repeaters only in the channels, strips and margin.
 Clocking
 --------
 
-``clk`` enters at the middle of the north edge into one root buffer. The copies' clock pins
-are taken off the stock tree, which clocks only the top's own registers, and get a trunk of
-their own along the north strip: a binary tree of buffers that splits the row into halves,
-quarters and single copies, with a repeater every 120 um or less, so that every copy pin
-sees the same wire and buffers (``flow/clock_trunk.tcl``). The register tree is then
-evened out at its leaves, because the stock tree left the top's registers, which spread
-over 500 um, 180 ps apart. Last, the two branches are balanced so that the top's registers
-meet the copies' registers, which sit one insertion delay (taken from the copies' timing
-view) behind the copy pins, and the copies' clock is shifted by the setup slack of their
-port paths. Flat timing across both levels judges the skew between
-copies and the central column, because every ``est_`` and ``cor_`` link starts in one and ends
-in the other.
+``clk`` enters at the middle of the north edge into one root buffer, which drives three
+branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - sinks
+     - built by
+   * - register tree
+     - the top's registers in the central column and the strips beside it
+     - the stock tree builder, then ``flow/clock_slew.tcl`` and the leaf balance
+   * - far branch
+     - the export registers and the reset synchronizer in the west margin, about 490 um
+       from the root
+     - a buffer beside the root and repeaters every 60 um (``flow/cts.tcl``)
+   * - trunk
+     - the eight copies' clock pins
+     - a binary tree along the north strip (``flow/clock_trunk.tcl``)
+
+The far branch is taken out of the stock tree because the builder otherwise stretches every
+branch to the length of the farthest sink. With the west margin's 17 registers in it, the
+column's registers came 650 ps after the port (run r14), against about 210 ps without them.
+The far branch's own wire brings its registers to about 500 ps, close to the mean of the
+others, so it is never delayed.
+
+The trunk splits the row into halves, quarters and single copies, with a repeater every
+80 um or less, so that every copy pin sees the same wire and buffers. Every clock net whose
+estimated load slew at SS is over 50 ps is split into groups of at most 20 um, each behind a
+buffer, with repeaters every 60 um, so that the tree meets the 60 ps clock-pin slew limit at
+SS with room for extraction. Clock buffers that the builder put over a copy are moved to its
+edge first.
+
+Last, the register tree is delayed at its root, one buffer a pass, until the mean clock
+arrival at the top's registers meets the copies' registers, which sit one mean register
+latency behind the copy pins. That latency is measured on the copy's own extraction at each
+corner and written with its timing views (``abstract/cr_slice_SS.latency``). The port
+budgets of both levels count from the same mean. Flat timing across both levels judges the
+skew between the copies and the central column at every corner and mode, because every
+``est_`` and ``cor_`` link starts in one and ends in the other.
 
 Inside a copy, the SRAM clock pins are cut from the tree while it is built and joined to the
 register tree afterwards, so that they are not balanced on a separate macro tree that would
@@ -117,23 +145,76 @@ is fed from a bump array with each rail's bumps on a 40 um grid, the two rails o
 a pitch, and a bump column over every channel. Sign-off is given these bumps as the supply
 sources, and the integration notes state the array.
 
-The mesh is sized as follows (estimate, before the first drop run). At 0.45 W and 0.7 V the
-block draws 0.64 A on 0.116 mm2, 5.5 uA per um2, so each bump feeds a 40 x 40 um cell with
-about 8.8 mA. For a uniformly loaded mesh fed at points on a square grid of pitch a, the
-largest drop is about I R (ln(a / r) + 0.6) / 2π, with I the current of one bump, R the
-effective sheet resistance of the mesh and r the radius of the feed (8 um for a 16 um pad),
-which gives 0.35 I R here. M8 and M9 have about 0.4 ohm a square. With straps of 1.6 um and
-each rail every 8 um on both layers, each layer gives 2 ohm a square and the pair about
-1 ohm, so the mesh drops about 3 mV (0.44% of 0.7 V). The M7 and M6 straps, 0.544 um wide
-and each rail every 8 um over the copies (every 4 um at first, which took 28% of M6, the
-only horizontal layer over a copy), and the via stacks down to M5 are allowed as much
-again, which leaves about half of the 2.2% share in hand.
+.. list-table:: Straps of ``cr_top``
+   :header-rows: 1
 
-The kit's own figure gives a second, coarser estimate: 1.3% in a top's grid at 1.6 W/mm2 with
-each rail's bumps 50 um apart scales with the power density and the square of the bump pitch
-to 1.3% x 3.4 x 0.64 = 2.9% at this density on a 40 um grid, if the straps were the same. That
-is over the share, so the plan does not rely on the kit's strap density, and the first drop
-run at the top decides between the two estimates.
+   * - layer
+     - width, um
+     - pitch of a rail, um
+     - covers
+   * - M5
+     - 0.12
+     - 2.16
+     - the top's rows, up to the copies' halo
+   * - M6
+     - 0.544
+     - 8
+     - everything, VSS at 2.27 um and VDD at 6.27 um plus multiples of 8
+   * - M6 strip straps
+     - 0.288
+     - one a strip
+     - VDD at 4.27 um over the south strip, VSS at 148.55 um over the north strip
+   * - M7
+     - 0.544
+     - 4
+     - everything
+   * - M8
+     - 1.8
+     - 6
+     - everything
+   * - M9
+     - 2.0
+     - 8
+     - everything, on the bumps' columns
+
+The top's own cells are fed through their rows' M5 straps, which must meet an M6 strap of each
+rail. In the channels, the column and the west margin the M5 straps run the full height and
+cross both rails every 4 um. In a strip they run only from the core's edge to the copies'
+halo, about 4.9 um, so the M6 pitch alone gives the south strip VSS (2.27 um) but no VDD, whose
+strap at 6.27 um lies over the copies' edge, and the north strip VDD but no VSS. Each strip
+therefore gets one narrow M6 strap of the missing rail, 4.0 um in from the core's edge
+(``strip_strap_offset``). Without it the strip's rails are fed along M1 and M2 from the
+channels, about 100 um away. The two strip straps take about 6 of the 101 M6 tracks of a
+strip, and nothing is added over the copies, whose M6 tracks carry the links to the column.
+
+The drop is set by the mesh. A copy draws 48.8 mW (its own sign-off run r08), 70 mA at
+0.7 V, and the top's own cells about 9 mW. A bump of each rail then feeds about 5.7 mA. M6 to
+M9 in parallel act as a sheet of about 1 ohm per square, so the drop from a bump to the far
+corner of its 40 um cell is a few mV, and the vias and the copies' M5 pins add the rest.
+
+.. list-table:: Static drop at TT, 0.7 V, scratch estimate on the placed r14 netlist
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - grid of r09: M7 to M9 at a pitch of 8 um, M8 and M9 1.6 um wide, no strip straps
+     - 2.58% (18.1 mV) in the south strip under copy 3
+     - 2.27% (15.9 mV) at ``u_slice7``
+   * - this grid
+     - 1.85% (13.0 mV) at ``u_slice6``
+     - 1.06% (7.5 mV) at ``u_slice7``
+
+Both rows are estimates from OpenROAD's ``analyze_power_grid`` with the bumps as sources,
+the layer and via resistances of the top's pre-route RC (M8 and M9 from the OpenRCX rules),
+each copy drawing its r08 power at its supply pins and the top's cells at an activity that
+gives 8.9 mW. The placement was not repaired or routed, and the copies' inside is not
+included. With this grid the strips' worst drop falls from 18.1 to 2.7 mV on VDD and from
+13.3 to 5.4 mV on VSS, so the worst point is a copy's pins, with 0.35% left under the top's
+2.2%. On the r14 database after the clock tree, with this grid drawn in place of its own and
+the top's cells at 16 mW, the same estimate gives VDD 1.86% (13.0 mV at ``u_slice2``) and
+VSS 1.07% (7.5 mV at ``u_slice7``). The drop map is drawn by ``scripts/drop_map.py`` from
+the tool's voltage files. Sign-off's own drop on the routed top replaces these figures.
 
 Inside a copy the M5 straps are fed from the top's M6 straps that cross them every few um, so
 the current flows a short way down to the M1 and M2 rails. A row segment of 2.2 um between

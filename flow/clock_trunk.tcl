@@ -153,6 +153,10 @@ set register_roots {}
 set trunk_roots {}
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal]} continue
+
+    # Leave the far registers' branch undelayed: its wire alone brings them
+    # near the others' mean
+    if {[[$iterm getInst] getName] eq "clkbuf_far_root"} continue
     if {[string match clkbuf_trunk_* [[$iterm getInst] getName]]} {
         lappend trunk_roots $iterm
     } else {

@@ -31,6 +31,25 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+# Take the registers far from the clock port off the tree as well. The top's
+# export registers and reset synchronizer sit beside their pins on the west
+# edge, 490 um from the port, and the tree builder stretched every branch to
+# their length: the column's registers came 650 ps behind the port.
+set far_clock_pins {}
+if {[info exists cts_far_distance]} {
+    set clock_port_net [[$block findBTerm clk] getNet]
+    set port_box [[$block findBTerm clk] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    foreach iterm [$clock_port_net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $port_x) <= [dbu $cts_far_distance]} continue
+        lappend far_clock_pins $iterm
+        $iterm disconnect
+    }
+    puts "cts: [llength $far_clock_pins] registers over $cts_far_distance um from the clock port off the tree"
+}
+
 # Build the tree in LVT, the flops' own flavour, with the clock wires on M4
 # and M5 at M5's resistance (rc.tcl)
 set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
@@ -41,6 +60,20 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
     -repair_clock_nets {*}$cts_options
 set_propagated_clock [all_clocks]
+
+# Hang the far registers on a buffer of their own beside the clock port. The
+# slew pass below groups them and drives the groups through repeaters, and
+# the balance passes of the trunk bring them to the other registers.
+if {[llength $far_clock_pins]} {
+    set far_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clkbuf_far_root]
+    set far_net [odb::dbNet_create $block clkbuf_far_root_net]
+    $far_net setSigType CLOCK
+    [$far_buffer findITerm A] connect $clock_port_net
+    [$far_buffer findITerm Y] connect $far_net
+    foreach iterm $far_clock_pins { $iterm connect $far_net }
+    $far_buffer setLocation $port_x [expr {[$port_box yMin] - [dbu 2.0]}]
+    $far_buffer setPlacementStatus PLACED
+}
 
 # Split the leaf nets that miss the clock slew limit
 source flow/clock_slew.tcl

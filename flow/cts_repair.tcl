@@ -6,7 +6,7 @@ puts "repair: before, [slack_summary]"
 
 # Repair setup with the tree's margin, then hold at both corners. The SRAM
 # inputs need about 50 ps each, which the strips beside the pin edges hold.
-repair_timing -setup -setup_margin $tech_setup_margin(cts) -verbose
+repair_timing -setup -setup_margin $tech_setup_target(cts) -verbose
 repair_timing -hold -hold_margin $tech_hold_margin(cts) -verbose
 
 # Legalize the new cells and join them to the supply

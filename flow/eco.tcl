@@ -1,69 +1,343 @@
 # Timing ECO on the routed level
 source flow/corners.tcl
-open_corners 6_final
-set block [ord::get_db_block]
 
-# Time the routed wires as extracted, and read the constraints again so
-# that the port budgets count from the extracted tree. Nothing is estimated
-# first, because the incremental global route refuses a mix of estimated
-# and extracted parasitics.
-set_propagated_clock [all_clocks]
-foreach corner {SS FF} { read_spef -corner $corner $level_dir/6_final.spef }
-set ::clock_tree_built 1
-read_sdc constraints/${level}_flow.sdc
-puts "eco: before, [slack_summary]"
+# Slack at both corners and the electrical misses, for the log
+proc eco_figures {} {
+    format "setup SS %.1f ps, setup FF %.1f ps, hold SS %.1f ps, hold FF %.1f ps, %d slew and %d capacitance violations" \
+        [corner_slack SS max] [corner_slack FF max] [corner_slack SS min] [corner_slack FF min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
 
-# Take out the fill, and keep every placed cell where it is while the new
-# buffers are legalized around them
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+# Sorted pins of a net, to find the nets that the repair reconnected
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    lsort $pins
+}
+
+# Master, origin and orientation of a cell
+proc cell_place {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]
+}
+
+# Shapes of a routed net, each as its kind, its via or layer, the via's
+# point, its box and its lowest layer
+proc wire_shapes {net} {
+    set path_iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set shapes {}
+    odb::dbWirePathItr_begin $path_iterator [$net getWire]
+    while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+        while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            set box [list [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] \
+                [odb::dbShape_yMax $shape]]
+            if {[odb::dbShape_isVia $shape]} {
+                set point [odb::dbWirePathShape_point_get $path_shape]
+                set via [odb::dbShape_getTechVia $shape]
+                if {$via eq "NULL"} { set via [odb::dbShape_getVia $shape] }
+                lappend shapes [list via $via [$point getX] [$point getY] {*}$box [[$via getBottomLayer] getName]]
+            } else {
+                set layer [odb::dbShape_getTechLayer $shape]
+                lappend shapes [list segment $layer 0 0 {*}$box [$layer getName]]
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $path_iterator
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+    return $shapes
+}
+
+# Whether a box overlaps an edited cell
+proc crosses_edited {x1 y1 x2 y2} {
+    global edited_tiles tile
+    for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
+        for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
+            if {![dict exists $edited_tiles $x,$y]} continue
+            foreach box [dict get $edited_tiles $x,$y] {
+                lassign $box left bottom right top
+                if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+# Hand the router every unchanged net as special wiring, so that it keeps
+# those wires and routes only the changed nets. A plain detailed_route on
+# the routed top starts over on every net. The held nets' own wires are
+# detached meanwhile, since the router deletes them, and their guides too,
+# since it rejects a special net's guides.
+proc hold_wires {nets} {
+    global held_guides held_wire
+    foreach net $nets {
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape [wire_shapes $net] {
+            lassign $shape kind object x y x1 y1 x2 y2
+            if {$kind eq "via"} {
+                odb::dbSBox_create $swire $object $x $y NONE
+            } else {
+                odb::dbSBox_create $swire $object $x1 $y1 $x2 $y2 NONE
+            }
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+                [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+            odb::dbGuide_destroy $guide
+        }
+        set held_guides([$net getName]) $guides
+        set held_wire([$net getName]) [$net getWire]
+        odb::dbWire_detach [$net getWire]
+        $net setSpecial
+    }
+}
+
+# Give held nets back their own wiring and guides
+proc release_wires {nets} {
+    global held_guides held_wire
+    foreach net $nets {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+        odb::dbWire_attach $held_wire([$net getName]) $net
+        foreach guide $held_guides([$net getName]) {
+            lassign $guide layer via_layer x1 y1 x2 y2 congested term jumper
+            set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+            $new setIsConnectedToTerm $term
+            $new setIsJumper $jumper
+        }
+        unset held_guides([$net getName]) held_wire([$net getName])
+    }
+}
+
+# The ECO takes two sessions: repair, legalization and pin access in the
+# first, the route of the changed nets in the second
+set step $::env(ECO_STEP)
+if {$step eq "repair"} {
+    open_corners 5_2_route
+    set block [ord::get_db_block]
+
+    # Time the routed wires as extracted. Nothing is estimated first, because
+    # the incremental global route refuses a mix of estimated and extracted
+    # parasitics.
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    extract_stage 5_2_route
+    set before [dict create setup_ss [corner_slack SS max] hold_ff [corner_slack FF min]]
+    puts "eco: before, [eco_figures]"
+
+    # Note every cell's place and every net's pins
+    set places [dict create]
+    foreach inst [$block getInsts] { dict set places [$inst getName] [cell_place $inst] }
+    set pins [dict create]
+    foreach net [$block getNets] { dict set pins [$net getName] [net_pins $net] }
+
+    # Repair slew and capacitance, then setup at SS and hold at both corners.
+    # repair_timing must run inside the incremental global route: on a routed
+    # database without it, setup repair crashes (signal 11) in
+    # grt::GlobalRouter::getPinGridPositions, called from the resizer's
+    # buffering. The new nets are timed without wires until they are routed.
+    set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    if {$eco_setup_repair} {
+        repair_timing -setup -setup_margin $eco_setup_margin -verbose
+    } else {
+        puts "eco: setup repair left out"
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    puts "eco: repaired, [eco_figures]"
+
+    # Legalize only the new and resized cells: every other placed cell is
+    # locked in place meanwhile
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]
+            || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
-}
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
 
-# Repair hold on the extracted wires at both corners, with the level's ECO
-# margin. Setup repair is left out: it crashed here (signal 11) on the clock
-# gate's enable check, with and without buffering.
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
-global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-global_connect
-
-# Take the wires off every net of a new or resized cell, so that the router
-# connects its pins afresh
-set changed 0
-set unwired 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr unwired
+    # Count the edits and collect the nets to route again: those of new, resized
+    # or moved cells, and those whose pins changed
+    set added 0
+    set resized 0
+    set moved 0
+    set changed [dict create]
+    set tile [dbu 1.0]
+    set site_width [dbu $tech_site_width]
+    set edited_tiles [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set place [cell_place $inst]
+        if {![dict exists $places $name]} {
+            incr added
+        } elseif {[lindex [dict get $places $name] 0] ne [lindex $place 0]} {
+            incr resized
+        } elseif {[dict get $places $name] ne $place} {
+            incr moved
+        } else {
+            continue
+        }
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $site_width}]
+        set y1 [$box yMin]
+        set x2 [expr {[$box xMax] + $site_width}]
+        set y2 [$box yMax]
+        for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
+            for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
+                dict lappend edited_tiles $x,$y [list $x1 $y1 $x2 $y2]
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+        }
     }
+    set removed 0
+    dict for {name place} $places {
+        if {[$block findInst $name] eq "NULL"} { incr removed }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial]} continue
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} { dict set changed $name $net }
+    }
+
+    # Route again the unchanged nets whose M1 or M2 crosses an edited cell too:
+    # held in place, such a wire would short the cell's pins or block their
+    # access.
+    set crossing 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} continue
+        foreach shape [wire_shapes $net] {
+            lassign $shape kind object x y x1 y1 x2 y2 layer
+            if {$layer in {M1 M2} && [crosses_edited $x1 $y1 $x2 $y2]} {
+                dict set changed [$net getName] $net
+                incr crossing
+                break
+            }
+        }
+    }
+    dict for {name net} $changed {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: $added added, $resized resized, $removed removed and $moved moved cells"
+    puts "eco: [dict size $changed] nets to route, $crossing of them unchanged but crossing an edited cell"
+    global_route -end_incremental
+
+    # Find pin access while every net is still regular, new cells included. The
+    # routing session then leaves it as it is: with the held nets special, the
+    # router's own pin access crashes (signal 11) while writing their access
+    # points. In the same session, the router would route from the design that
+    # pin_access read, which has every net regular.
+    pin_access
+    save_stage 5_3_eco_repair
+    record_metrics 5_3_eco_repair [dict create \
+        setup_ss_ps [format %.1f [dict get $before setup_ss]] hold_ff_ps [format %.1f [dict get $before hold_ff]] \
+        added $added resized $resized removed $removed moved $moved nets_to_route [dict size $changed] \
+        crossing_nets $crossing]
+} else {
+    open_corners 5_3_eco_repair
+    set block [ord::get_db_block]
+    set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
+
+    # Hold every routed net, and route those that the repair session unwired
+    set held {}
+    set changed [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            lappend held $net
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            dict set changed [$net getName] $net
+        }
+    }
+    set violations 0
+    set route_seconds 0
+    if {[dict size $changed]} {
+        hold_wires $held
+        puts "eco: routing [dict size $changed] nets, holding [llength $held]"
+        set drc_report $reports/5_3_eco_drc.rpt
+        set route_log $reports/5_3_eco_route.log
+        set start [clock seconds]
+        for {set attempt 1} {1} {incr attempt} {
+            set command [list detailed_route -no_pin_access -output_drc $drc_report -verbose 1]
+            if {![catch {tee -file $route_log $command} message]} break
+            if {![string match *DRT-1231* $message] || $attempt == 3} {
+                release_wires $held
+                error "eco: detailed_route failed with $message"
+            }
+
+            # Route again every net on a cell with a pin that the router could
+            # not reach (DRT-1231), since a held wire can block its access
+            set blocked [dict create]
+            set handle [open $route_log]
+            foreach line [split [read $handle] \n] {
+                if {![string match *DRT-1231* $line]} continue
+                foreach word [regexp -all -inline {\S+/\S+} $line] {
+                    set inst [$block findInst [string range $word 0 [expr {[string last / $word] - 1}]]]
+                    if {$inst eq "NULL"} continue
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [lsearch -exact $held $net] >= 0} { dict set blocked [$net getName] $net }
+                    }
+                }
+            }
+            close $handle
+            set released [dict values $blocked]
+            if {![llength $released]} {
+                release_wires $held
+                error "eco: DRT-1231 names no held net, see $route_log"
+            }
+            release_wires $released
+            foreach net $released {
+                odb::dbWire_destroy [$net getWire]
+                dict set changed [$net getName] $net
+                set held [lsearch -all -inline -exact -not $held $net]
+            }
+            puts "eco: DRT-1231, [llength $released] more nets to route"
+        }
+        set route_seconds [expr {[clock seconds] - $start}]
+        set violations [drt::detailed_route_num_drvs]
+        release_wires $held
+    }
+
+    # List the routed nets
+    set handle [open $reports/5_3_eco_nets.rpt w]
+    foreach name [lsort [dict keys $changed]] { puts $handle $name }
+    close $handle
+
+    # Count the open nets and the antenna rule breaks
+    set open_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr open_nets }
+    }
+    set antenna_nets [check_antennas -report_file $reports/5_3_eco_antennas.rpt]
+    puts [format "eco: %d router violations, %d antenna nets, %d open nets, %d s on %d threads" \
+        $violations $antenna_nets $open_nets $route_seconds [ord::thread_count]]
+    save_stage 5_3_eco
+
+    # Extract the routed wires again and report on those
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    extract_stage 5_3_eco
+    puts "eco: after, [eco_figures]"
+    record_metrics 5_3_eco [dict create \
+        setup_ss_ps [format %.1f [corner_slack SS max]] \
+        hold_ss_ps [format %.1f [corner_slack SS min]] \
+        hold_ff_ps [format %.1f [corner_slack FF min]] \
+        slew_violations [sta::max_slew_violation_count] \
+        rerouted_nets [dict size $changed] drc_violations $violations antenna_nets $antenna_nets \
+        open_nets $open_nets route_seconds $route_seconds threads [ord::thread_count]]
+    if {$violations || $open_nets} { error "eco: $violations router violations and $open_nets open nets left" }
 }
-puts "eco: $changed new or resized cells, $unwired nets to route again"
-
-# Route the changed nets again: the router keeps the wires of every other net
-global_route -end_incremental
-set_thread_count [expr {[info exists ::env(STAGE_THREADS)] ? $::env(STAGE_THREADS) : 6}]
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-
-# Fill again, and extract as the final stage does
-fill_rows
-save_stage 6_eco
-write_def $level_dir/6_eco.def
-extract_stage 6_eco
-puts "eco: after, $violations router violations, [slack_summary]"
-report_corners 6_eco
-if {$violations} { error "eco: $violations router violations left" }

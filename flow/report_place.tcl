@@ -34,9 +34,9 @@ set row_utilization [expr {([dict get $figures cell_area] + [dict get $figures t
 # Count failing endpoints, and those inside the margin kept for the tree
 set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
 set short [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $tech_setup_margin(place)]]
+    -slack_max $tech_setup_target(place)]]
 record_metrics 3_place [dict create failing_endpoints $failing endpoints_under_margin $short \
-    margin_ps $tech_setup_margin(place) row_area_um2 [format %.1f $row_area] row_utilization $row_utilization]
+    margin_ps $tech_setup_target(place) row_area_um2 [format %.1f $row_area] row_utilization $row_utilization]
 
 # Draw the placed block, about 800 pixels along its longer side
 set die [[ord::get_db_block] getDieArea]

@@ -18,21 +18,25 @@ $(eval $(call stage,5_1_grt,5_1_grt.odb,$(PINNED) flow/route_global.tcl,\
     $(LEVEL_DIR)/4_cts.odb flow/route_global.tcl flow/corners.tcl flow/heatmap_png.py $(COMMON)))
 $(eval $(call stage,5_2_route,5_2_route.odb,$(PINNED) flow/route_detail.tcl,\
     $(LEVEL_DIR)/5_1_grt.odb flow/route_detail.tcl flow/corners.tcl $(COMMON)))
-$(eval $(call stage,6_final,6_final.odb,$(PINNED) flow/route_final.tcl,\
-    $(LEVEL_DIR)/5_2_route.odb flow/route_final.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON)))
 
-# Timing ECO on a routed level: hold repair on the extracted wires, then
-# routing of the changed nets. It is not yet part of the GDS chain: on the
-# top its detailed route started over on every net (run r10).
-$(eval $(call stage,6_eco,6_eco.odb,$(PINNED) flow/eco.tcl,\
-    $(LEVEL_DIR)/6_final.odb flow/eco.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON)))
+# Timing ECO between routing and fill on the levels listed: repair on the
+# extracted wires, then routing of the changed nets only. Fill starts from
+# the ECO's checkpoint there, and from the routed one elsewhere.
+ECO_LEVELS ?= cr_top
+ROUTED := $(if $(filter $(LEVEL),$(ECO_LEVELS)),5_3_eco,5_2_route)
+ECO_INPUTS := flow/eco.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON)
+$(eval $(call stage,5_3_eco_repair,5_3_eco_repair.odb,ECO_STEP=repair $(PINNED) flow/eco.tcl,\
+    $(LEVEL_DIR)/5_2_route.odb $(ECO_INPUTS)))
+$(eval $(call stage,5_3_eco,5_3_eco.odb,ECO_STEP=route $(PINNED) flow/eco.tcl,\
+    $(LEVEL_DIR)/5_3_eco_repair.odb $(ECO_INPUTS)))
+$(eval $(call stage,6_final,6_final.odb,ROUTED=$(ROUTED) $(PINNED) flow/route_final.tcl,\
+    $(LEVEL_DIR)/$(ROUTED).odb flow/route_final.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON),\
+    ROUTED=$(ROUTED)))
 FINAL_STAGE := 6_final
 
 # GDS from the final DEF, with the kit's cells merged in as instances. The
 # DEF and SPEF are written with the final database.
 $(LEVEL_DIR)/6_final.def $(LEVEL_DIR)/6_final.spef: $(LEVEL_DIR)/6_final.odb
-	@test -f $@
-$(LEVEL_DIR)/6_eco.def $(LEVEL_DIR)/6_eco.spef: $(LEVEL_DIR)/6_eco.odb
 	@test -f $@
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -65,8 +69,9 @@ final: $(LEVEL_DIR)/6_final.odb
 	@grep -h "^final:" $(LOGS)/6_final.log
 	@cat $(LEVEL_DIR)/reports/6_final.metrics
 
-eco: $(LEVEL_DIR)/6_eco.odb
-	@grep -h "^eco:" $(LOGS)/6_eco.log
+eco: $(LEVEL_DIR)/5_3_eco.odb
+	@grep -h "^eco:" $(LOGS)/5_3_eco_repair.log $(LOGS)/5_3_eco.log
+	@cat $(LEVEL_DIR)/reports/5_3_eco.metrics
 
 gds: $(LEVEL_DIR)/6_final.gds
 	@grep -h "^stream_gds:" $(LOGS)/6_gds.log | grep -v merging

@@ -1,6 +1,9 @@
 # Fill, final checkpoint and routed timing
 source flow/corners.tcl
-open_corners 5_2_route 1
+
+# Start from the ECO's checkpoint where make names it
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_2_route"}]
+open_corners $routed 1
 
 # Fill the rows
 fill_rows

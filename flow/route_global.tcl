@@ -29,9 +29,9 @@ puts "grt: routed, [slack_summary]"
 
 # Repair what the routed parasitics show, if anything falls inside the
 # global-route margins, and route the changed nets again
-if {$setup < $tech_setup_margin(grt) || $hold < $tech_hold_margin(grt)} {
+if {$setup < $tech_setup_target(grt) || $hold < $tech_hold_margin(grt)} {
     repair_design -slew_margin 10
-    repair_timing -setup -setup_margin $tech_setup_margin(grt)
+    repair_timing -setup -setup_margin $tech_setup_target(grt)
     repair_timing -hold -hold_margin $tech_hold_margin(grt)
     global_route -start_incremental
     detailed_placement

@@ -10,9 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Draw straps of both rails on a layer, each rail once a pitch and the two
 # half a pitch apart
-proc add_straps {layer width pitch} {
+proc add_straps {layer width pitch args} {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
-        -pitch $pitch -offset [expr {$pitch / 4}] -extend_to_boundary
+        -pitch $pitch -offset [expr {$pitch / 4}] {*}$args
 }
 
 # Draw rails on M1 and M2, straps on M5 over the top's own rows, straps on
@@ -20,9 +20,30 @@ proc add_straps {layer width pitch} {
 define_pdn_grid -name core -voltage_domains CORE -pins [lindex $mesh_layers end]
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
+# Stop the row straps at the core's edge. Run out to the die's edge, they
+# sat between the lane pins on M5 and held up detailed routing.
 add_straps $row_strap_layer $row_strap_width $row_strap_pitch
-foreach layer $copy_strap_layers { add_straps $layer $copy_strap_width $copy_strap_pitch }
-foreach layer $mesh_layers { add_straps $layer $mesh_width $mesh_pitch }
+foreach layer $copy_strap_layers {
+    add_straps $layer $copy_strap_width $copy_strap_pitch($layer) -extend_to_boundary
+}
+foreach layer $mesh_layers {
+    add_straps $layer $mesh_width($layer) $mesh_pitch($layer) -extend_to_boundary
+}
+
+# Add the rail that the M6 pitch leaves out of each strip. The strips' row
+# straps stop at the copies' halo, so an M6 strap over a copy's edge does not
+# reach them, and the strip's rails would be fed along M1 and M2 from the
+# channels instead.
+set core [[ord::get_db_block] getCoreArea]
+set core_y0 [um [$core yMin]]
+set core_y1 [um [$core yMax]]
+set copy_strap_layer [lindex $copy_strap_layers 0]
+foreach {net y} [list VDD [expr {$core_y0 + $strip_strap_offset}] VSS [expr {$core_y1 - $strip_strap_offset}]] {
+    add_pdn_stripe -grid core -layer $copy_strap_layer -nets $net -width $strip_strap_width \
+        -pitch [expr {$core_y1 - $core_y0}] -offset [expr {$y - $core_y0}] \
+        -number_of_straps 1 -extend_to_boundary
+}
 
 # Connect each layer to the next one up
 set stack [concat M1 M2 $row_strap_layer $copy_strap_layers $mesh_layers]
@@ -34,7 +55,7 @@ foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
 
 # Join the copies' M5 supply pins to the M6 straps that cross them
 define_pdn_grid -name copies -voltage_domains CORE -macro -cells $copy_master \
-    -halo [lrepeat 4 $copy_halo]
+    -halo [list $copy_halo $copy_grid_halo $copy_halo $copy_grid_halo]
 add_pdn_connect -grid copies -layers [list $row_strap_layer [lindex $copy_strap_layers 0]]
 
 pdngen

@@ -41,11 +41,28 @@ set copy_strap_layers {M6 M7}
 set copy_strap_width 0.544
 # M6 is the only horizontal layer over a copy, so its straps stand 8 um
 # apart: at 4 um they took 28% of its tracks, and the copies' links to the
-# column overflowed it
-set copy_strap_pitch 8.0
+# column overflowed it. M7 carries few signals and takes twice as many.
+set copy_strap_pitch(M6) 8.0
+set copy_strap_pitch(M7) 4.0
+# The bumps sit on M9 straps every 8 um, so M9 keeps that pitch and its
+# centres. M8 carries no signal and is packed to a spacing of 1.2 um.
 set mesh_layers {M8 M9}
-set mesh_width 1.6
-set mesh_pitch 8.0
+set mesh_width(M8) 1.8
+set mesh_pitch(M8) 6.0
+set mesh_width(M9) 2.0
+set mesh_pitch(M9) 8.0
+
+# Strip straps on M6, um from the core's south and north edges. The M6 pitch
+# puts VSS over the south strip and VDD over the north one, and these add
+# the other rail where the strips' row straps reach it.
+set strip_strap_width 0.288
+set strip_strap_offset 4.0
+
+# Clearance of the top's straps from a copy's north and south edges. The
+# strips' row straps stop 0.54 um short of a copy, inside its 1.08 um
+# placement halo, so that they reach the rail on the halo's edge, the only
+# supply of the strip's outer row.
+set copy_grid_halo 0.54
 
 # Via pitch of the straps' cut arrays, which the default arrays break on
 # V6 spacing and on M8 to M9
@@ -59,10 +76,20 @@ array set via_cut_pitch {M6 0.078 M8 0.114}
 set place_density 0.40
 set place_repair_setup 1
 
+# Clock tree: registers farther than this from the clock port in x are
+# left out of the tree builder's tree and buffered on their own
+set cts_far_distance 100.0
+
 # Global routing: route the critical nets with their resistance counted.
 # Without it the valid and link nets ran along the strips on M2 and M4 at
 # four to five times M7's resistance, about 95 ps a 115 um repeater stage.
 set grt_options {-critical_nets_percentage 30 -resistance_aware}
 
-# Timing ECO on the routed top, on extracted wires
+# Timing ECO on extracted wires. The repair times its new nets without
+# wires, so both margins keep 10 ps for their routing, which the top's long
+# strip nets make larger than the copy's. Set eco_setup_repair to 0 if setup
+# repair crashes on the top, as it does outside the incremental global route
+# (signal 11).
+set eco_setup_repair 1
+set eco_setup_margin 10
 set eco_hold_margin 10

@@ -42,26 +42,30 @@ RC_FACTORS = {
     },
 }
 
-# Setup margins in ps for each repair step, by level. The copy's losses from
-# each stage to the routed slack of r07 were below zero at every stage, so
-# with the fitted estimate a stage should predict the routed slack to within
-# its path error (4 ps at global route). The margins keep 10 to 15 ps over
-# that, because the repair stops at its margin and the routed copy must still
-# meet setup at sign-off. The top's loss in r09 came from one path that the
-# RTL no longer has, so its margins stay at the first guess until its rebuild
-# is measured.
+# Setup margins in ps: the slack that each stage's estimate loses by the
+# routed and extracted level, measured on the last rebuild of that level.
+# The copy gained from every stage in r13 (-10.8, 1.5 and 7.8 ps at
+# placement, tree and global route against 14.3 ps routed), so its margins
+# are negative. The top's stay at the first guess until its rebuild r14 is
+# measured.
 SETUP_MARGIN = {
-    "cr_slice": {"place": 10, "cts": 15, "grt": 15},
-    "cr_top": {"place": 60, "cts": 30, "grt": 15},
+    "cr_slice": {"place": -25, "cts": -15, "grt": -5},
+    "cr_top": {"place": 45, "cts": 15, "grt": 0},
 }
 
-# Hold margins in ps. The copy lost 13.6 ps of fast-corner hold from global
-# route to extraction in r07 (18 ps repaired, 4.4 ps routed), and flat timing
-# of the top takes another 4 to 6 ps from a block's registers. A margin of
-# 24 ps leaves about 10 ps at the copy's sign-off, which covers the flat
-# loss. At 30 ps the copy took 3,200 more hold buffers (r11, stopped).
+# Setup slack that the routed level must keep for sign-off, over the loss.
+# Each repair step works to its stage's margin plus this guard, so that the
+# routed level lands about 15 ps above zero.
+SETUP_GUARD = 15
+
+# Hold margins in ps. The copy lost 2 to 4 ps of fast-corner hold from the
+# tree and global route to extraction in r13 (22.8 and 20.5 ps repaired,
+# 18.6 ps routed), and flat timing of the top takes another 4 to 6 ps from
+# a block's registers. A margin of 20 ps leaves about 14 ps at the copy's
+# sign-off, which covers the flat loss twice. At 24 ps the copy took 5,930
+# hold buffers and 54.2% utilization (r13), and at 30 ps 7,697 (r11).
 HOLD_MARGIN = {
-    "cr_slice": {"cts": 24, "grt": 24},
+    "cr_slice": {"cts": 20, "grt": 20},
     "cr_top": {"cts": 20, "grt": 18},
 }
 
@@ -232,8 +236,10 @@ def main():
             handle.write("\n".join(rc) + "\n")
 
         # Repair margins of the level
-        margins = [f"# Repair margins of {level} in ps, written by flow/tech/build_tech.py"]
+        margins = [f"# Setup margins, repair targets and hold margins of {level} in ps, written by flow/tech/build_tech.py"]
         margins += [f"set tech_setup_margin({stage}) {value}" for stage, value in SETUP_MARGIN[level].items()]
+        margins += [f"set tech_setup_target({stage}) {value + SETUP_GUARD}"
+                    for stage, value in SETUP_MARGIN[level].items()]
         margins += [f"set tech_hold_margin({stage}) {value}" for stage, value in HOLD_MARGIN[level].items()]
         with open(os.path.join(args.out, f"margins_{level}.tcl"), "w") as handle:
             handle.write("\n".join(margins) + "\n")
