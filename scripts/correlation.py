@@ -335,7 +335,10 @@ def main():
             del results[name]
         if not results:
             raise InputError("no net with one driver to compare")
-    except InputError as error:
+        # The timer's own wire delay on both parasitic sets
+        timer = {unescape(row["net"]): (float(row["estimate_ps"]), float(row["extracted_ps"]))
+                 for row in read_table(os.path.join(args.data, "timer.tsv"))}
+    except (InputError, ValueError, KeyError) as error:
         print(f"correlation: FAIL {error}")
         return 2
 
@@ -360,6 +363,22 @@ def main():
         summary[kind] = (within, cap_ratio)
         say(f"{kind:14} {within * 100:11.1f}% {numpy.median(errors) * 100:+7.1f}% "
             f"{numpy.mean(errors) * 100:+7.1f}% {cap_ratio:10.3f} {res_ratio:8.3f}")
+    say()
+
+    # The timer's wire delay decides the check, since repair and sign-off time
+    # every path with it. A compared net that the timer does not reach counts
+    # as a miss.
+    timer_errors = {name: timer[name][0] / timer[name][1] - 1.0 for name in results
+                    if name in timer and timer[name][1] > 0}
+    untimed = len(results) - len(timer_errors)
+    timer_within = sum(abs(error) <= DELAY_TOLERANCE for error in timer_errors.values()) / len(results)
+    timer_values = list(timer_errors.values()) or [math.nan]
+    say("Timer's wire delay, driver pin to the slowest load pin, global-route estimate against extraction:")
+    say(f"  {timer_within * 100:.1f}% of {len(results)} nets within {DELAY_TOLERANCE * 100:.0f}%, "
+        f"median error {numpy.median(timer_values) * 100:+.1f}%, {untimed} nets not timed")
+    for bound in (-0.2, -0.1, -0.05, 0.0, 0.05, 0.1, 0.2):
+        share = sum(error <= bound for error in timer_errors.values()) / max(len(timer_errors), 1)
+        say(f"  {bound * 100:+5.0f}%  {share * 100:5.1f}%")
     say()
 
     # Spread of the global-route estimate's delay error
@@ -444,7 +463,10 @@ def main():
             f"{extracted_figures[0]:7.2f} {estimate[0]:7.2f}")
     say()
 
-    within, cap_ratio = summary["global_route"]
+    elmore_within, cap_ratio = summary["global_route"]
+    within = timer_within
+    say(f"Elmore delay of the global-route estimate, for information: {elmore_within * 100:.1f}% within "
+        f"{DELAY_TOLERANCE * 100:.0f}%")
     placement_within, placement_ratio = summary["placement"]
     say(f"placement estimate, for information: delay {placement_within * 100:.1f}% within "
         f"{DELAY_TOLERANCE * 100:.0f}%, capacitance ratio {placement_ratio:.3f}")

@@ -129,6 +129,56 @@ foreach net [[[$final getChip] getBlock] getNets] {
 close $handle
 puts "correlation: wrote $out_dir/routed.tsv"
 
+# Time both parasitic sets with the timer's own delay calculation: the wire
+# delay of each load is its arrival less the driver's, on the rising edge.
+# Only nets whose pins span more than 20 um are written, since the shorter
+# ones cannot route over 40 um in practice.
+read_sdc constraints/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+set timed {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set driver ""
+    set net_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend driver $iterm } elseif {[$iterm isInputSignal]} { lappend net_loads $iterm }
+    }
+    if {[llength $driver] != 1 || ![llength $net_loads]} { continue }
+    set box [$net getTermBBox]
+    if {[um [expr {[$box dx] + [$box dy]}]] <= 20.0} { continue }
+    lappend timed [list [$net getName] [sta::find_pin [$driver getName]] \
+        [lmap iterm $net_loads { sta::find_pin [$iterm getName] }]]
+}
+proc wire_delays {timed} {
+    set delays [dict create]
+    foreach item $timed {
+        lassign $item name driver net_loads
+        set start [get_property $driver arrival_max_rise]
+        if {![string is double -strict $start] || abs($start) > 1e6} { continue }
+        set worst ""
+        foreach load $net_loads {
+            set arrival [get_property $load arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} { continue }
+            if {$worst eq "" || $arrival - $start > $worst} { set worst [expr {$arrival - $start}] }
+        }
+        if {$worst ne ""} { dict set delays $name $worst }
+    }
+    return $delays
+}
+source $rc_file
+estimate_parasitics -global_routing
+set estimated_delays [wire_delays $timed]
+read_spef $extracted
+set extracted_delays [wire_delays $timed]
+set handle [open $out_dir/timer.tsv w]
+puts $handle "net\testimate_ps\textracted_ps"
+dict for {name value} $estimated_delays {
+    if {![dict exists $extracted_delays $name]} { continue }
+    puts $handle "$name\t[format %.3f $value]\t[format %.3f [dict get $extracted_delays $name]]"
+}
+close $handle
+puts "correlation: wrote $out_dir/timer.tsv, [dict size $estimated_delays] timed nets"
+
 # Compare, and pass the comparison's failure on as the exit status
 if {[catch {exec python3 scripts/correlation.py --level $level --data $out_dir --extracted $extracted \
         --rc $rc_file >@ stdout 2>@ stderr}]} {

@@ -9,13 +9,49 @@ modes=${FLAT_MODES:-func shift}
 jobs=${FLAT_JOBS:-2}
 threads=${FLAT_THREADS:-2}
 limit=${FLAT_TIMEOUT:-3600}
-export FLAT_OUT=$out
+top_dir=${CR_TOP_DIR:-build/cr_top}
+slice_dir=${CR_SLICE_DIR:-build/cr_slice}
+export FLAT_OUT=$out CR_TOP_DIR=$top_dir CR_SLICE_DIR=$slice_dir
 
-if ! command -v sta > /dev/null; then
-    echo "flat_timing: FAIL, sta is not on the path"
-    exit 1
-fi
-mkdir -p "$out"
+for tool in sta openroad timeout; do
+    if ! command -v $tool > /dev/null; then
+        echo "flat_timing: FAIL, $tool is not on the path"
+        exit 1
+    fi
+done
+mkdir -p "$out/netlist"
+
+# Write each level's netlist from its routed database
+# Fillers and taps have no Liberty, so they are left out, as in the netlist
+# that sign-off exports.
+cat > "$out/netlist/write.tcl" << 'EOF'
+read_db $::env(FLAT_DATABASE)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isFiller] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical $::env(FLAT_NETLIST)
+EOF
+for level in cr_slice cr_top; do
+    database=$([ $level = cr_top ] && echo "$top_dir" || echo "$slice_dir")/6_final.odb
+    netlist=$out/netlist/$level.v
+    rm -f "$netlist"
+    if [ ! -f "$database" ]; then
+        echo "flat_timing: FAIL, missing $database"
+        exit 1
+    fi
+    echo "flat_timing: writing $netlist from $database"
+    FLAT_DATABASE=$database FLAT_NETLIST=$netlist timeout "$limit" \
+        openroad -no_init -no_splash -threads 1 -exit "$out/netlist/write.tcl" > "$out/netlist/$level.log" 2>&1
+    status=$?
+    if [ "$status" != 0 ] || [ ! -s "$netlist" ]; then
+        tail -n 20 "$out/netlist/$level.log"
+        echo "flat_timing: FAIL, no netlist from $database (status $status, see $out/netlist/$level.log)"
+        exit 1
+    fi
+done
 
 # Run one session, a corner and a mode
 session() {
@@ -85,7 +121,7 @@ fi
             grep -q "^clk latency at the registers" "$report" 2> /dev/null || continue
             echo
             echo "$corner, $mode mode, from $report"
-            sed -n '/^clk latency at the registers/,/^Copies. medians/p' "$report"
+            sed -n '/^clk latency at the registers/,/^Copies. means/p' "$report"
             break
         done
     done
@@ -101,4 +137,4 @@ if [ ${#failures[@]} -gt 0 ]; then
     echo "flat_timing: FAIL, ${#failures[@]} of $runs runs failed; worst setup ${worst_setup:-unknown}, worst hold ${worst_hold:-unknown}"
     exit 1
 fi
-echo "flat_timing: PASS, $runs of $runs runs without negative slack; worst setup $worst_setup, worst hold $worst_hold"
+echo "flat_timing: PASS, $runs of $runs runs without negative slack and within the skew bound; worst setup $worst_setup, worst hold $worst_hold"

@@ -5,9 +5,10 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 proc setting {name default} { expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default} }
 set corner [setting FLAT_CORNER SS]
 set mode [setting FLAT_MODE func]
-set top_dir [file normalize [setting FLAT_TOP_DIR $root/build/signoff/cr_top]]
-set slice_dir [file normalize [setting FLAT_SLICE_DIR $root/build/signoff/cr_slice]]
+set top_dir [file normalize [setting CR_TOP_DIR $root/build/cr_top]]
+set slice_dir [file normalize [setting CR_SLICE_DIR $root/build/cr_slice]]
 set out [file normalize [setting FLAT_OUT $root/build/flat_timing]]
+set skew_bound [setting FLAT_SKEW_PS 30]
 set nldm [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
 set tag ${mode}_$corner
 set report $out/$tag.rpt
@@ -26,9 +27,21 @@ if {[catch {
 # Check the inputs
 if {$corner ni {SS TT FF}} { error "unknown corner '$corner' (SS, TT or FF)" }
 if {$mode ni {func shift}} { error "unknown mode '$mode' (func or shift)" }
+
+# Bound the mean clock arrival of each copy's registers against the top's
+# at 30 ps. The trunk is balanced to within 15 ps of the top's registers at
+# SS on estimated wires, and the bound leaves as much again for the
+# extraction and the other corners. A smaller bound can be given, never a
+# larger one.
+if {![string is double -strict $skew_bound] || $skew_bound < 0 || $skew_bound > 30} {
+    error "the skew bound must be a number from 0 to 30 ps, got '$skew_bound'"
+}
+
+# The netlists are written from the routed databases by flat_timing.sh. The
+# one extraction serves every corner, because ASAP7 has one set of rules.
 set inputs [dict create \
-    top_netlist $top_dir/layout/final.v top_spef $top_dir/parasitics/$corner.spef \
-    slice_netlist $slice_dir/layout/final.v slice_spef $slice_dir/parasitics/$corner.spef \
+    top_netlist $out/netlist/cr_top.v top_spef $top_dir/6_final.spef \
+    slice_netlist $out/netlist/cr_slice.v slice_spef $slice_dir/6_final.spef \
     sdc $root/constraints/cr_top_$mode.sdc]
 dict for {name path} $inputs {
     if {![file readable $path]} { error "missing $name: $path" }
@@ -39,29 +52,14 @@ puts $handle "Flat timing of cr_top, mode $mode, corner $corner\n"
 dict for {name path} $inputs { puts $handle [format "%-14s %s" $name $path] }
 close $handle
 
-# Patch the clock gates' Liberty
-# OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1
-# (scan_en in shift) while its GCLK fall arc keeps its condition. Drop the
-# condition in a scratch copy, as sign-off's timing does, so the gated
-# registers stay clocked.
+# Patch the clock gates' Liberty, as sign-off's timing does
+source $root/scripts/clock_gate_liberty.tcl
 set liberty {}
 foreach vt {RVT LVT SLVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
         lappend liberty $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
     }
-    set name asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    set handle [open $nldm/$name]
-    set text [read $handle]
-    close $handle
-    set count [regsub -all {(timing_type : combinational_fall;\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
-        $text {\1} text]
-    if {$count == 0} { error "no clock-gate condition found in $name" }
-    set scratch $out/liberty/$name.[pid]
-    set handle [open $scratch w]
-    puts -nonewline $handle $text
-    close $handle
-    file rename -force $scratch $out/liberty/$name
-    lappend liberty $out/liberty/$name
+    lappend liberty [clock_gate_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib $out/liberty]
 }
 lappend liberty $nldm/fakeregfile_128x64.lib
 
@@ -213,40 +211,46 @@ foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
     dict lappend latency [owner $pin] [sta::time_sta_ui [$path arrival]]
 }
 if {![dict exists $latency top]} { error "no register of the top's own is clocked by clk" }
-proc median {values} {
-    set sorted [lsort -real $values]
-    set count [llength $sorted]
-    expr {$count % 2 ? [lindex $sorted [expr {$count / 2}]] :
-          ([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}
-}
-set top_median [median [dict get $latency top]]
+proc mean {values} { expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]} }
+
+# Compare each copy's mean with the top's
+set top_mean [mean [dict get $latency top]]
 note "\nclk latency at the registers, late rising arrival in ps ($unclocked registers unclocked)"
-note [format "%-10s %9s %9s %9s %9s %14s" group registers min median max "median - top"]
-set medians {}
+note [format "%-10s %9s %9s %9s %9s %12s" group registers min mean max "mean - top"]
+set means {}
+set skew 0.0
+set skew_copy ""
+set far {}
 foreach group [concat $copies top] {
     if {![dict exists $latency $group]} { error "no register of $group is clocked by clk" }
     set values [dict get $latency $group]
-    set middle [median $values]
-    if {$group ne "top"} { lappend medians $middle }
-    note [format "%-10s %9d %9.1f %9.1f %9.1f %14s" $group [llength $values] [tcl::mathfunc::min {*}$values] \
-        $middle [tcl::mathfunc::max {*}$values] [expr {$group eq "top" ? "" : [ps [expr {$middle - $top_median}]]}]]
+    set middle [mean $values]
+    set difference [expr {$middle - $top_mean}]
+    note [format "%-10s %9d %9.1f %9.1f %9.1f %12s" $group [llength $values] [tcl::mathfunc::min {*}$values] \
+        $middle [tcl::mathfunc::max {*}$values] [expr {$group eq "top" ? "" : [ps $difference]}]]
+    if {$group eq "top"} continue
+    lappend means $middle
+    if {$skew_copy eq "" || abs($difference) > abs($skew)} {
+        set skew $difference
+        set skew_copy $group
+    }
+    if {abs($difference) > $skew_bound} { lappend far $group }
 }
-set low [tcl::mathfunc::min {*}$medians]
-set high [tcl::mathfunc::max {*}$medians]
-set skew [expr {max(abs($low - $top_median), abs($high - $top_median))}]
-note "\nCopies' medians [format %.1f $low] to [format %.1f $high] ps, top [format %.1f $top_median] ps," \
-    "largest difference [format %.1f $skew] ps"
+set low [tcl::mathfunc::min {*}$means]
+set high [tcl::mathfunc::max {*}$means]
+note "\nCopies' means [format %.1f $low] to [format %.1f $high] ps, top [format %.1f $top_mean] ps," \
+    "largest difference [ps $skew] ps ($skew_copy), [llength $far] copies beyond the bound of [format %g $skew_bound] ps"
 
 # Judge and summarize the run
 lassign [dict get $figures setup] setup setup_total setup_estimate
 lassign [dict get $figures hold] hold hold_total hold_estimate
 lassign [dict get $figures crossing_setup] crossing_setup crossing_setup_estimate
 lassign [dict get $figures crossing_hold] crossing_hold crossing_hold_estimate
-set verdict [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
-set summary [format "flat_timing: %s %s setup %s ps%s (TNS %.1f), hold %s ps%s (TNS %.1f), across copies setup %s ps%s hold %s ps%s, copies' clk %.0f-%.0f ps against top %.0f ps: %s" \
+set verdict [expr {$setup < 0 || $hold < 0 || [llength $far] ? "FAIL" : "PASS"}]
+set summary [format "flat_timing: %s %s setup %s ps%s (TNS %.1f), hold %s ps%s (TNS %.1f), across copies setup %s ps%s hold %s ps%s, copies' clk mean %.1f-%.1f ps against top %.1f ps, skew %s ps (%s) against %g ps: %s" \
     $mode $corner [ps $setup] $setup_estimate $setup_total [ps $hold] $hold_estimate $hold_total \
     [ps $crossing_setup] $crossing_setup_estimate [ps $crossing_hold] $crossing_hold_estimate \
-    $low $high $top_median $verdict]
+    $low $high $top_mean [ps $skew] $skew_copy $skew_bound $verdict]
 note "\n[string range $summary 13 end]"
 progress "report in $report"
 puts $summary

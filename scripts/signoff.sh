@@ -7,11 +7,12 @@ JOBS=${SIGNOFF_JOBS:-8}
 STEP_PREFIX=signoff
 source scripts/steps.sh
 
-# Run the sign-off command on a level, and pass only on SIGNOFF PASS
+# Run the sign-off command on a level with its figures recorded in
+# runs/signoff.csv, and pass only on SIGNOFF PASS
 verdict() {
     local level=$1
     local log=build/signoff/$level.log
-    signoff run signoff/$level.toml -j "$JOBS" 2>&1 | tee "$log"
+    signoff run signoff/$level.toml -j "$JOBS" --record 2>&1 | tee "$log"
     grep -q "^SIGNOFF PASS" "$log"
 }
 
@@ -26,6 +27,8 @@ step scan-shift-cr_slice scripts/scan_shift.sh cr_slice
 step scan-shift-cr_top scripts/scan_shift.sh cr_top
 step four-state scripts/four_state.sh
 step flat-timing scripts/flat_timing.sh
+step clock-slew-cr_slice scripts/clock_slew.sh cr_slice
+step clock-slew-cr_top scripts/clock_slew.sh cr_top
 step slvt-share scripts/slvt_share.sh
 step utilization scripts/utilization.sh
 step correlation-cr_slice env LEVEL=cr_slice openroad -no_init -no_splash -exit scripts/correlation.tcl
