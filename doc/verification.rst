@@ -14,14 +14,36 @@ claims: the table symmetries, the CORDIC accuracy (within one unit for every sym
 magnitude 64 or more at ``PHASE_W`` 8 and 10, exact on the diagonals), a clean word passing
 unchanged, the loop settling at constant offsets, the 13-cycle loop delay, phases exactly
 64·f apart across bubbles, no bias near 0.1 turn per symbol with noise, and that every
-committed case equals what the generator writes.
+committed case equals what the generator writes. The model also keeps the count of words
+with ``dm_slip`` that ``SLIP_COUNT`` reads, saturating at 0xFFFF and cleared by a reset of
+the clk domain.
+
+``model/gen_cases.py`` writes the case files in ``tests/cases``. Besides one line per cycle, a
+case file may hold two kinds of directive. ``repeat K N`` plays the K lines before it N more
+times, and the generator writes it only where those lines repeat exactly, inputs and expected
+outputs alike. ``read AA VVVVVVVV`` makes the testbench read register AA over the ring
+beside the following lines and expect VVVVVVVV. The generator places reads of ``FREQ`` and
+``SLIP_COUNT`` only where both hold still for 200 lines before and after, so the age of the
+status snapshot does not matter. ``python3 -m pytest -q model/test_model.py``, which
+regenerates every case of the generator and compares it with the committed file, gave ``31
+passed in 41.56s``.
 
 Testbench runs
 --------------
 
 Every run checks every output in every cycle against the case file that the model wrote, or,
-in the ring and reset runs, against the bench's own predictor. All twelve runs together take
-about 3 s in Verilator.
+in the ring and reset runs, against the testbench's own predictor. You run the twelve runs of
+each level through sign-off's bench group, with ``OUT`` a scratch folder of your own::
+
+    signoff run signoff/cr_top.toml --only lock,design,bench -j 2 --out OUT/top_bench
+    signoff run signoff/cr_slice.toml --only lock,design,bench -j 2 --out OUT/slice_bench
+
+Both passed (``PASS  bench        16 of 16 items passed, 110 s`` for the top, ``15 of 15`` for
+the copy, which is tested as each of the eight copies inside the top). In the top's run the
+twelve runs took 31.8 s of Verilator time together, against the 40 s that sign-off allows.
+``resets`` took 12.0 s, ``resets +seed=2`` 8.7 s, ``slip`` 7.1 s and ``ring`` 2.2 s, and the
+other eight runs less than 0.7 s each. The rst_n sweep across a configuration transfer added
+6.2 s to ``resets``.
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +59,14 @@ about 3 s in Verilator.
      - zero offset, no noise: ``dm_data`` equals ``eq_data``
      - R1
    * - ``offsets``
-     - constant offsets across the pull-in range, with a noisy segment near 0.1 turn per symbol
+     - constant offsets across the pull-in range, with a noisy segment near 0.1 turn per
+       symbol (case ``offsets``); offsets of 0.13 and -0.13 turn per symbol, beyond the
+       pull-in range, which hold f on the loop filter's clamps at +8191 and -8192 while
+       ``FREQ`` is read (``freq_clamp``); GAIN 1 from INIT_FREQ 0x1800 at 0.11 turn per
+       symbol (``fast_loop``)
      - R2, S1
    * - ``freq_step``
-     - a frequency step; the bench measures the loop delay (13 cycles) from the outputs
+     - a frequency step; the testbench measures the loop delay (13 cycles) from the outputs
      - R4
    * - ``block_step``
      - a phase step inside each block position in turn
@@ -52,7 +78,9 @@ about 3 s in Verilator.
      - ``rst_n`` pulses of 16 cycles in mid-traffic, a word in the first accepted cycle
      - R7, R8
    * - ``slip``
-     - cycle slips, one in block 7
+     - cycle slips, one in block 7 (``slip``); 66,000 words that slip, with ``SLIP_COUNT``
+       read as 65,000 before it saturates and as 0xFFFF more than 400 slips after
+       (``slip_count``, 67,291 cycles)
      -
    * - ``full_scale``
      - full-scale symbols turned by 1/8 turn, where the ninth bit matters
@@ -62,49 +90,208 @@ about 3 s in Verilator.
        mid-frame
      - R5, S3
    * - ``resets``, ``resets +seed=2``
-     - each reset alone and both together at the minimum lengths, accesses in the first cycle
-       after each reset, resets after an even and an odd number of writes, ``ring_rst_n``
-       across a configuration transfer, status reads while the clk domain is in reset
+     - every reset case of the table below that is not played by ``reset_mid`` or ``ring``
      - R7, R9, S3, S4
+
+The loop filter's clamp and the saturation of ``SLIP_COUNT`` are played by ``freq_clamp``
+and ``slip_count``, which the testbench adds to the ``offsets`` and ``slip`` runs, so the
+bench group above runs them. Both pass against the model in the top's run above (``tests/cases/freq_clamp: 2040 lines
+played, 0 mismatches`` and ``tests/cases/slip_count: 67291 lines played, 0 mismatches``). In
+``freq_clamp`` the DUT's ``FREQ`` reads back as 0x00001FFF and 0xFFFFE000 at the two clamps, and in
+``slip_count`` ``SLIP_COUNT`` reads back as 0x0000FDE8 (65,000) and then 0x0000FFFF.
+
+Block-valid check
+-----------------
+
+The unwrap takes ``est_valid`` of copy 4 for positions 1 to 7 and a copy of it delayed by
+one cycle for position 0. That is correct only while copies 1 to 7 show the same
+``est_valid`` in every cycle and copy 0 shows that of copy 1 one cycle later, because copy 0's
+window closes the previous row through the wrap register. ``tb/cr_top_valid_check.sv``
+checks this after every edge at which the copies were out of reset, once they have been in
+reset.
+
+The check reads ``est_valid`` and a copy's reset inside the DUT, which the sign-off testbench
+may not do, because sign-off also runs it on netlists. It is therefore bound into the
+testbench only by ``tb/valid_check.sh``, which you run by hand from the repository root. It
+builds the testbench with the check and plays every run of ``designs/cr_top.json``, or the
+plusargs lines in ``TESTS``. The same script gives the runs from a random start state, in
+which every register and memory of the RTL without an initial value starts from a random
+value (``+verilator+rand+reset+2``). It was run with ``TESTS`` holding 36 lines: the twelve
+plusargs lines of the design file as they stand, and each of them again behind
+``+verilator+rand+reset+2 +verilator+seed+2`` and behind ``+verilator+rand+reset+2
++verilator+seed+3``::
+
+    TESTS="$LINES" bash tb/valid_check.sh OUT/vc_all
+
+All 36 runs passed (``valid_check: PASS``), with the check applied in 408 (``clean``) to
+68,091 (``slip``) cycles a run.
+
+``tests/cases/valid_check_bad.sh`` feeds copy 0 the valid of copy 7 in the same cycle instead
+of through the wrap register. The check then stops ``clean`` at the first valid word after
+reset with ``VALID CHECK FAIL est_valid 11111111 after 00000000``.
+
+``tests/cases/case_directives_bad.sh`` plays ``freq_clamp`` with one ``FREQ`` read expected
+one unit too low and ``slip_count`` with one repeat count eight lines short. The testbench
+rejects both at the read (``expected fe 05 00 00 1f fe got fe 05 00 00 1f ff`` and
+``expected fe 06 00 00 fd e8 got fe 06 00 00 fd e0``). Note that a short repeat of whole
+periods leaves every line in step, so only the slip count can show it.
+
+Resets
+------
+
+``rst_n`` must be low for at least 16 clk cycles and ``ring_rst_n`` for at least 4 ring_clk
+cycles. The table gives each reset case and the run that plays it. The runs check every
+output in every cycle, and read the registers back after each group of cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+   * - ``rst_n`` alone for 16 cycles in mid-traffic, a word in the first accepted cycle
+     - ``reset_mid`` (against the model), ``resets``
+   * - ``rst_n`` alone after an odd and an even number of configuration writes
+     - ``resets``
+   * - ``rst_n`` a second time, 0 to 63 cycles after the first ends, with ENABLE 0 and
+       INIT_FREQ -8192 in the ring registers, so f shows when the reload is in place
+     - ``resets +seed=2``
+   * - ``rst_n`` held while the ring reads ``FREQ`` and ``SLIP_COUNT`` and writes ``SLIP_THR``
+     - ``resets``
+   * - ``rst_n`` starting 0 to 47 clk cycles after the last byte of a ``SLIP_THR`` write,
+       alternately 0 and 0x400, then two class changes after a bubble and a read of
+       ``SLIP_THR``
+     - ``resets``
+   * - ``ring_rst_n`` alone for 4 cycles in mid-traffic, a read whose first byte meets the
+       first ring edge out of reset and a read one idle cycle later
+     - ``ring``, ``resets``
+   * - ``ring_rst_n`` in mid-frame, and a frame cut by the end of a ring reset
+     - ``ring``
+   * - ``ring_rst_n`` 0 to 9 ring cycles into a configuration write
+     - ``resets``
+   * - ``ring_rst_n`` a second time, 0 to 9 ring cycles after a ring reset ends, then a
+       ``FREQ`` read
+     - ``resets``
+   * - ``ring_rst_n`` for 70 ring cycles while slips are counted, then ``SLIP_COUNT`` read
+       with its address byte on the sixth ring edge out of reset
+     - ``resets``
+   * - both together at their minimum lengths, a word in the first accepted cycle, a read
+       whose first byte meets the first ring edge out of reset and a read one idle cycle later
+     - ``resets``
+   * - both from power-up, from unknown and random state
+     - four-state simulation, and the runs by hand from random start states above
+
+A reset that ends starts both crossings at a known point. After ``rst_n`` the status
+handshake restarts and its first snapshot carries the reload flag, which flips the update
+toggle. A second ``rst_n`` 0 to 63 cycles after the first falls on the clk cycles of that
+handshake and of the reload that it starts. The sweep is long, so only runs with an even seed
+play it, which is ``resets +seed=2``.
+
+By the ring timing of the interface description, the last byte of a write is sampled one ring
+cycle after it is driven, the write commits one ring cycle later and the update toggle flips
+one ring cycle after that. The clk side takes the toggle through its two-stage synchronizer
+and loads the copies one cycle later, 30 to 33 clk cycles after the ring edge that drives the
+last byte. The ``rst_n`` sweep over a ``SLIP_THR`` write starts the 16-cycle reset 0 to 47 clk
+cycles after that edge, so both its start and its end fall on each clk cycle of the transfer. Only runs with an odd seed
+play it, which is ``resets``. Note that the clk side resets the last toggle value it has seen
+but not its synchronizer, so when a reset ends with the toggle flipped, the copies are loaded
+in the first cycle out of reset, before the reload. Either way they end up equal to the ring
+registers, and the testbench sends no class change until the reload has run.
+
+After ``ring_rst_n`` the toggle flips and the request rises in the first ring cycle, and the
+handshake repeats every six ring cycles, so a second ring reset 0 to 9 ring cycles later falls
+on each ring cycle of both. The configuration transfer of a write is swept one ring cycle at a
+time by the ring reset 0 to 9 ring cycles into a configuration write.
+
+The testbench holds ``rst_n`` low for exactly 16 sampled clk edges and ``ring_rst_n`` for
+exactly 4 sampled ring edges in each case at the minimum length, which are the
+specification's minimum low times.
+
+Note that a read of ``FREQ`` or ``SLIP_COUNT`` whose address byte reaches the node in the
+first four ring cycles after ``ring_rst_n`` returns 0, the reset value of the snapshot,
+because the first snapshot is taken at the fourth ring edge out of reset. The long ring reset
+case therefore reads at the sixth edge.
 
 Mutants
 -------
 
-Sign-off's mutant check passes with 28 of 30 mutants caught over all modules and 20 of 20 in
-control logic (run of commit dedcb21). The two survivors were read and not answered by a new
-test:
+Sign-off's mutant group was run on the top with the current testbench::
 
-* ``rtl/cr_multiplier.sv`` line 39, the AND of the Booth window's two low bits stuck at 0.
-  For the window 111 the mutant marks the digit negative with a magnitude of zero, and the
-  complement of zero plus the correction bit is zero again, so the product is unchanged. The
-  mutant is equivalent by this reasoning; the check's prover did not decide it in its time.
-* ``rtl/cr_status_crossing.sv`` line 80, the request reset to 1 instead of 0. The snapshot
-  request then rises one ring cycle earlier after a reset. The specification allows a
-  snapshot to be up to about 100 ns old, so no test of the specified behaviour can tell the
-  two apart.
+    signoff run signoff/cr_top.toml --only mutants -j 2 --out OUT/top_mutants2
+
+It passed in 1,163 s with 29 of 30 mutants caught over all modules and 20 of 20 in control
+logic (``96.667 % (at least 85), 29 of 30 caught`` and ``100 % (at least 70), 20 of 20 caught
+(1 others proved equivalent, 1 set aside)``). The copy's mutant group was not run again. Its
+last run (r08) left three survivors, which are answered below with the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outcome
+   * - ``rtl/cr_multiplier.sv`` line 39, ``cosine_stage19[2]`` stuck at 0 in
+       ``window[1] & window[0]`` of digit 1 (survivor 27 of the top's run, in
+       ``u_slice6.u_block_derotator``)
+     - equivalent, shown over every operand pair by ``model/booth_survivor.py``
+   * - ``rtl/cr_status_crossing.sv`` line 80, the request reset to 1 instead of 0
+     - caught since the long ring reset of ``resets`` was added, not drawn in the run above
+   * - ``rtl/cr_sram_128x64.sv`` line 13, the write enable of SRAM A (stage 7's valid)
+       stuck at 1
+     - equivalent by the reasoning below (copy's run r08)
+   * - ``rtl/cr_block_estimator.sv`` line 78, the reset of ``window_valid`` lost
+     - equivalent for every reset of the specified length (copy's run r08)
+   * - ``rtl/cr_block_estimator.sv`` line 78, the reset of ``west_valid_stage8`` lost
+     - equivalent for every reset of the specified length (copy's run r08)
+
+With the request held at 1 through a ring reset, the clk side captures its snapshot when the
+ring reset begins, and the ring side takes that snapshot in its first cycle out of reset. A
+fresh one follows only six ring cycles later. In the long ring reset case the snapshot is
+then 730 ns old, against the specification's 100 ns. On a copy of the RTL with this mutant
+in ``OUT/mut80/rtl``, ``TESTS=+test=resets bash tb/valid_check.sh OUT/mut80/run
+OUT/mut80/rtl`` fails with ``ring frame for read hop 0 address 6: expected fe 06 00 00 00 4a
+got fe 06 00 00 00 00``, while the unchanged RTL takes its first snapshot at the fourth edge and
+returns the count. After a reset of the clk domain the mutant captures its snapshot in the
+first clk cycle out of reset, with the same values as the unchanged RTL's, so only the ring
+reset tells them apart.
+
+The multiplier mutant changes the sign decision of digit 1 only for the Booth window 111. The
+digit's magnitude is zero there, and the mutant selects its complement, all ones, with a
+correction bit of 1 in the digit's column. With the inverted sign bit of the partial product,
+that adds exactly what the unchanged digit adds. ``python3 model/booth_survivor.py`` writes
+out the multiplier's sum bit for bit and compares the mutant with it for every pair of a 9-bit
+and a 10-bit operand, at the derotator's 18-bit product (``--width 18``, the default) and at
+a full 19 bits. Both runs give ``524288 pairs, 0 differ from the RTL, 0 RTL products differ
+from a*b``. ``tests/cases/booth_survivor_bad.sh`` holds the same AND at 1 instead, and the
+script then reports ``196224 differ from the RTL`` and exits 1. The sign-off prover did not
+decide the mutant within its time, so it stays a survivor of the check.
+
+The delay buffer writes a row at stage 8 and reads it at stage 18, and the write pointer comes
+back to a row only after 128 cycles. The extra writes of the SRAM mutant fall in bubble cycles
+or reset cycles. A row written in a bubble cycle is read only while that bubble is at stage 18,
+with the read enable low and the output forced to zero, and every valid word writes its own
+row again before it reads it. No output can show the extra writes, whatever the input.
+
+Without its reset, ``window_valid`` takes ``west_valid_stage8``, which its own reset holds at 0
+from the first edge of a reset on. ``window_valid[13]`` is then 0 from the sixth edge on, and a
+copy is in reset for at least 16 edges, so the register is 0 when the reset ends, as it is
+with its reset. In the same way ``west_valid_stage8`` without its reset takes
+``west_valid_stage7``, which keeps its reset, and is 0 from the second edge. While the copy is
+in reset, ``est_valid`` reaches only the unwrap, which is in reset in the same cycles, and the
+clock gates of the block CORDIC, whose data registers are loaded again before a valid word
+uses them. Only an ``rst_n`` shorter than 6 cycles, or 2 cycles for the second mutant, would
+show either. Sign-off's prover allows resets of any length and did not prove them
+equivalent.
 
 Coverage
 --------
 
-All runs together cover 731 of 734 RTL lines (99.6%) and 161 of 163 branches (98.8%), by
-sign-off's coverage check, which CI runs. Not covered: the default arm of a case in
-``rtl/cr_angle_cordic.sv`` (line 33), which no input reaches, and the clamp of the loop filter
-in ``rtl/cr_freq_loop.sv`` (lines 134 to 137), which no case drives to the edge of the
-pull-in range.
+All runs together cover 729 of 730 RTL lines (99.9%) and 164 of 165 branches (99.4%) by
+sign-off's coverage group on the current testbench::
 
-Mutants of the copy
--------------------
+    signoff run signoff/cr_top.toml --only coverage -j 2 --out OUT/top_coverage
 
-The copy's own sign-off run (r08) caught enough of its mutants, with three survivors that
-were read and not answered by a new test:
-
-* ``rtl/cr_sram_128x64.sv`` line 13, lane 7's write enable stuck at 1. The extra writes land
-  in rows that are written in a bubble cycle, and such a row is read only as a bubble,
-  whose output is forced to zero, so no test of the specified behaviour can see them.
-* ``rtl/cr_block_estimator.sv`` line 78, the reset of ``window_valid`` and of
-  ``west_valid_stage8`` stuck off. During a reset of the clk domain the valid inputs are
-  low for 16 cycles, which flushes both through their pipelines, so by this reasoning the
-  reset of these two registers cannot be seen. It was not proven.
+The only point not covered is the default arm of a case in ``rtl/cr_angle_cordic.sv`` (line
+33), which no input reaches. The clamp of the loop filter in ``rtl/cr_freq_loop.sv``, which
+the run of commit dedcb21 left uncovered, is now reached by ``freq_clamp``.
 
 Four-state and scan simulation
 ------------------------------
@@ -113,7 +300,7 @@ Four-state and scan simulation
 resets from power-up, each reset alone and both together, at their minimum lengths, and
 checks that no control output is unknown from the first cycle after each reset (40 checks,
 all pass). Releasing ``rst_n`` at power-up before the ring domain's first reset left
-``dm_slip`` unknown, which led to the specification's power-up order; that case is kept in
+``dm_slip`` unknown, which led to the specification's power-up order. That case is kept in
 ``tests/cases/four_state_powerup_order.args`` and fails.
 
 ``scripts/scan_shift.sh LEVEL`` flushes a pseudo-random pattern through every scan chain of a
@@ -125,7 +312,11 @@ timing, which sign-off's shift mode covers.
 Known gaps
 ----------
 
-* ``SLIP_COUNT`` saturating at 0xFFFF is not reached by any run (it needs about 65,000 slip
-  words).
-* The loop filter's clamp at +8191 is not reached by any case.
-* The three survivors of the copy's mutant run above have no test of their own.
+* The block-valid check, the runs from a random start state and ``model/booth_survivor.py``
+  run only by hand. Neither CI nor sign-off runs them, and the sign-off runs start from zeros.
+  Gate-level simulation covers random starts in sign-off.
+* The copy's own mutant group was not run again since r08.
+* ``SLIP_CLEAR`` is not written once the count has saturated.
+* Whether the clk side loads its copies in the first cycle out of reset when the toggle
+  flipped during the reset is not stated in the interface description. The testbench accepts
+  both and checks only the state after the reload.

@@ -12,7 +12,8 @@ Usage from Python, with model/ on the path:
 
 ``symbols`` holds the 64 lanes of ``eq_data`` as (I, Q) pairs. One call is one rising edge
 of clk: the inputs are the values sampled at that edge, and the returned ``Outputs`` are
-the output registers just after it. ``run(config, lines)`` takes a list of
+the output registers just after it, with the count of words with ``dm_slip`` that the
+clk side holds for ``SLIP_COUNT``. ``run(config, lines)`` takes a list of
 (rst_n, eq_valid, symbols) per cycle and returns the outputs seen in each cycle, with
 entry j holding what the DUT shows just before edge j + 1. Pass ``trace=True`` to keep the
 internal values of every word in ``model.trace`` (lane phases, Δ sums, windows, raw and
@@ -34,6 +35,7 @@ LOOP_HOLD_CYCLES = 256
 RESET_DELAY = 4
 FREQ_MIN = -(1 << 13)
 FREQ_MAX = (1 << 13) - 1
+SLIP_COUNT_MAX = 0xFFFF
 
 
 def rounded(value):
@@ -279,6 +281,7 @@ class Outputs:
     dm_symbols: list = None
     fexp_valid: int = 0
     fexp_freq: int = 0
+    slip_count: int = 0
 
     @property
     def dm_data(self):
@@ -304,6 +307,7 @@ class CarrierRecovery:
         self.hold_count = 0
         self.held_before = True
         self.carried = (0, 0)
+        self.slip_count = 0
         self.nco_freq_at = {}
         self.outputs = Outputs(dm_symbols=[(0, 0)] * WORD_LANES)
 
@@ -437,6 +441,9 @@ class CarrierRecovery:
         hold_count = min(self.hold_count + 1, LOOP_HOLD_CYCLES)
         fexp_freq = self.freq
 
+        # count the words shown with dm_slip, saturating at full scale
+        slip_count = min(self.slip_count + self.outputs.dm_slip, SLIP_COUNT_MAX)
+
         # run the feed-forward stages, oldest word first
         outputs = self.stage_output(self.word(t - LATENCY))
         if t - 15 in self.words:
@@ -457,7 +464,7 @@ class CarrierRecovery:
 
         # clear every register with reset and every valid in flight
         if reset:
-            psi = nco_freq = freq = hold_count = fexp_freq = 0
+            psi = nco_freq = freq = hold_count = fexp_freq = slip_count = 0
             self.carried = (0, 0)
             for line, word in self.words.items():
                 if line >= t - LATENCY:
@@ -467,10 +474,12 @@ class CarrierRecovery:
         self.stage_input(t - 1, eq_valid and not reset, symbols, psi, nco_freq)
 
         self.psi, self.nco_freq, self.freq, self.hold_count = psi, nco_freq, freq, hold_count
+        self.slip_count = slip_count
         self.nco_freq_at[t] = nco_freq
         # fexp_freq and fexp_valid show the update of f at the edge before, and whether it ran
         outputs.fexp_freq = fexp_freq
         outputs.fexp_valid = int(not self.held_before)
+        outputs.slip_count = slip_count
         self.held_before = held or reset
         self.outputs = outputs
         self.retire(t)

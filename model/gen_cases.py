@@ -19,6 +19,15 @@ just after rising edge j and, where check is 1, compares the outputs just before
 ``NAME.cfg`` holds ``CTRL GAIN INIT_FREQ SLIP_THR`` for the cases that do not run with the
 reset values. These values are written over the ring while rst_n is low.
 
+Two other kinds of line may stand between the cycle lines:
+
+* ``repeat K N``: the K cycle lines before it are played N more times, in order. The
+  generator writes it only where those lines repeat exactly, inputs and expected outputs.
+* ``read AA VVVVVVVV``: a ring read of register AA that must return VVVVVVVV, started with
+  the next cycle line. The generator places reads of ``FREQ`` and ``SLIP_COUNT`` only where
+  both hold still for STATUS_STILL lines before and after, so the age of the snapshot does
+  not matter.
+
 Every case starts with rst_n low for 16 lines, so rst_n is first sampled high at edge 17 and
 the word on line 20 is the first that the block accepts. Checking starts at line 20. A case
 with a .cfg file keeps eq_valid low up to line 289 and starts checking at line 280, because
@@ -84,6 +93,18 @@ fast_loop
     (line 290) is skipped, so f first changes at edge 300 with the word on line 291. f then
     moves by tens of units a cycle and Δ often lies near the edge of its range, so the
     outputs depend on the exact cycle whose f sets the centre of Δ.
+freq_clamp
+    INIT_FREQ 0x1E00 and QPSK at 0.13 turn per symbol with noise of 2 per component, above
+    the pull-in range, so f climbs to 8191 and stays clamped there while the measured
+    frequency lies beyond it. Steps to 0.03 and -0.07 turn per symbol follow, then -0.13,
+    where f is clamped at -8192. FREQ and SLIP_COUNT are read at each clamp.
+slip_count
+    ENABLE 0 with INIT_FREQ 0xE000, so f is -8192, and symbols that turn by -1/8 turn per
+    symbol. Every other word is turned by a further 1/8 turn, so each word after the first
+    slips in block 0. The case plays 65,001 such words, a still stretch in which
+    SLIP_COUNT is read as 65,000, 1,000 more, which take the count past 0xFFFF, and a still
+    stretch in which it is read as 0xFFFF. Eight word patterns repeat, so most of the file is
+    repeat lines.
 """
 
 import argparse
@@ -94,14 +115,19 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from cr_model import (COPIES, LANES, LATENCY, WORD_LANES, Config, pack_word,  # noqa: E402
-                      rounded, run)
+from cr_model import (COPIES, FREQ_MAX, FREQ_MIN, LANES, LATENCY, WORD_LANES,  # noqa: E402
+                      Config, pack_word, rounded, run)
 
 RESET_LINES = 16
+STATUS_STILL = 200
+ADDR_FREQ = 0x05
+ADDR_SLIP_COUNT = 0x06
 FIRST_CHECKED = RESET_LINES + 4
 CONFIG_FIRST_CHECKED = RESET_LINES + 264
 CONFIG_FIRST_VALID = 290
 STEP_LINE = 500
+SLIP_WORDS_BEFORE = 65001
+SLIP_WORDS_AFTER = 1000
 
 
 def clip8(value):
@@ -144,13 +170,15 @@ class Source:
 
 
 class Case:
-    def __init__(self, name, seed, config=None):
+    def __init__(self, name, seed, config=None, period=0):
         self.name = name
         self.config = config
+        self.period = period
         self.rng = random.Random(seed)
         self.lines = []
         self.unchecked = set()
         self.marks = {}
+        self.reads = {}
         first_checked = CONFIG_FIRST_CHECKED if config else FIRST_CHECKED
         self.unchecked.update(range(first_checked))
 
@@ -195,19 +223,60 @@ class Case:
 
     # run the model and write the files
 
-    def simulate(self):
+    def simulate(self, trace=True):
         config = self.config or Config()
-        self.expected, self.model = run(config, self.lines, trace=True)
-        self.words = {word.line: word for word in self.model.trace}
+        if trace:
+            self.expected, self.model = run(config, self.lines, trace=True)
+            self.words = {word.line: word for word in self.model.trace}
+        else:
+            self.expected = run(config, self.lines)
 
-    def write(self, folder):
+    def read_status(self, line):
+        """Ring reads of FREQ and SLIP_COUNT from ``line`` on, where both hold still."""
+        span = self.expected[line - STATUS_STILL:line + STATUS_STILL]
+        assert len(span) == 2 * STATUS_STILL, line
+        freq, count = span[0].fexp_freq, span[0].slip_count
+        assert all(out.fexp_freq == freq and out.slip_count == count for out in span), line
+        self.reads[line] = [(ADDR_FREQ, freq & 0xFFFFFFFF), (ADDR_SLIP_COUNT, count)]
+        return count
+
+    def rows(self):
         rows = []
         for j, ((rst_n, eq_valid, symbols), out) in enumerate(zip(self.lines, self.expected)):
             check = 0 if j in self.unchecked else 1
             rows.append(f"{rst_n:x} {eq_valid:x} {pack_word(symbols):0256x} {check:x} "
                         f"{out.dm_valid:x} {out.dm_slip:x} {out.dm_data:0256x} "
                         f"{out.fexp_valid:x} {out.fexp_freq & 0xFFFF:04x}")
-        (folder / f"{self.name}.vec").write_text("\n".join(rows) + "\n")
+        return rows
+
+    def compressed(self, rows):
+        """Rows with read directives, and each run of whole periods that repeat the period
+        before them replaced by one repeat directive."""
+        k = self.period
+        text = []
+        j = 0
+
+        def repeats(j):
+            return (k and j >= k and j + k <= len(rows) and rows[j:j + k] == rows[j - k:j]
+                    and not any(line in self.reads for line in range(j, j + k)))
+
+        while j < len(rows):
+            if repeats(j):
+                count = 0
+                while repeats(j):
+                    count += 1
+                    j += k
+                text.append(f"repeat {k} {count}")
+                continue
+            for address, value in self.reads.get(j, []):
+                text.append(f"read {address:02x} {value:08x}")
+            text.append(rows[j])
+            j += 1
+        return text
+
+    def write(self, folder):
+        text = self.compressed(self.rows())
+        (folder / f"{self.name}.vec").write_text("\n".join(text) + "\n")
         config_file = folder / f"{self.name}.cfg"
         if self.config:
             c = self.config
@@ -442,6 +511,66 @@ def fast_loop():
     return case
 
 
+def freq_clamp():
+    case = Case("freq_clamp", 11, Config(ctrl=1, gain=4, init_freq=0x1E00))
+    source = Source(case.rng, offset=0.13, noise=2.0)
+    case.start()
+    case.traffic(source, 1000 - len(case))
+    high = len(case)
+    for offset in (0.03, -0.07):
+        source.offset = offset
+        case.traffic(source, 170)
+    source.offset = -0.13
+    case.traffic(source, 700)
+    case.simulate()
+
+    # f rests on each clamp while the measured frequency lies beyond it
+    for line, edge in ((high - 300, FREQ_MAX), (len(case) - 250, FREQ_MIN)):
+        case.read_status(line)
+        assert case.expected[line].fexp_freq == edge, (line, case.expected[line].fexp_freq)
+        beyond = [w for w in case.model.trace if w.valid and line - 200 <= w.line < line
+                  and (w.measured - edge) * edge >= 16 * abs(edge)]
+        assert len(beyond) > 100, (edge, len(beyond))
+    return case
+
+
+def eighth_turn_word(quadrants, turned):
+    """Symbols at -1/8 turn per symbol, the whole word turned by 1/8 turn if asked."""
+    symbols = []
+    for lane, quadrant in enumerate(quadrants):
+        angle = 0.125 + quadrant / 4 - lane / 8 + (0.125 if turned else 0.0)
+        symbols.append((clip8(90 * math.cos(2 * math.pi * angle)),
+                        clip8(90 * math.sin(2 * math.pi * angle))))
+    return symbols
+
+
+def slip_count():
+    case = Case("slip_count", 12, Config(ctrl=0, gain=4, init_freq=0xE000), period=8)
+    quadrants = [[case.rng.randrange(4) for _ in range(WORD_LANES)] for _ in range(8)]
+    still = [eighth_turn_word(q, False) for q in quadrants]
+    alternating = [eighth_turn_word(q, n % 2 == 1) for n, q in enumerate(quadrants)]
+
+    def words(pattern, count):
+        for n in range(count):
+            case.add(1, 1, pattern[n % 8])
+
+    case.start()
+    words(alternating, SLIP_WORDS_BEFORE)
+    words(still, 2 * STATUS_STILL + 100)
+    first_read = len(case) - STATUS_STILL - 50
+    words(alternating, SLIP_WORDS_AFTER)
+    words(still, 2 * STATUS_STILL + 100)
+    second_read = len(case) - STATUS_STILL - 50
+    case.simulate(trace=False)
+
+    # the count is exact before it saturates and stays at full scale after
+    slips = sum(out.dm_slip for out in case.expected)
+    assert case.read_status(first_read) == SLIP_WORDS_BEFORE - 1
+    assert case.read_status(second_read) == 0xFFFF
+    assert slips >= 0xFFFF + 400, slips
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "clean": clean,
@@ -454,6 +583,8 @@ BUILDERS = {
     "slip": slip,
     "full_scale": full_scale,
     "fast_loop": fast_loop,
+    "freq_clamp": freq_clamp,
+    "slip_count": slip_count,
 }
 
 

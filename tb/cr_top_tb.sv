@@ -559,16 +559,79 @@ module cr_top_tb;
     end
   endtask
 
+  // One line of a case file
+  typedef struct {
+    logic rst_n;
+    logic valid;
+    logic [1023:0] data;
+    logic check;
+    logic expect_valid;
+    logic expect_slip;
+    logic [1023:0] expect_data;
+    logic expect_fexp_valid;
+    logic [15:0] expect_fexp_freq;
+  } case_line_t;
+
+  localparam int REPEAT_MAX = 64;
+
+  case_line_t recent_lines [REPEAT_MAX];
+  int case_line_number = 0;
+
+  // Ring reads that a case asks for, made one after the other beside the lines
+  typedef struct {
+    logic [6:0] address;
+    logic [31:0] value;
+  } case_read_t;
+
+  case_read_t case_reads [$];
+  logic case_reader_busy = 1'b0;
+
+  task automatic case_reader();
+    forever begin
+      case_read_t entry;
+      wait (case_reads.size() > 0);
+      case_reader_busy = 1'b1;
+      entry = case_reads.pop_front();
+      if (entry.address == ADDR_FREQ) status_freq = entry.value;
+      if (entry.address == ADDR_SLIP_COUNT) status_count = entry.value;
+      ring_read(8'd0, entry.address, entry.value);
+      ring_drain();
+      $display("%s: ring read of register %0d returned, expected %08x", test_name, entry.address,
+               entry.value);
+      case_reader_busy = 1'b0;
+    end
+  endtask
+
+  // Compare the outputs shown after this edge, then drive the line
+  task automatic play_line(string path, case_line_t entry);
+    int line = case_line_number;
+    @(posedge clk);
+    #(period * 0.25);
+    if (entry.check) check_case_line(line, entry.expect_valid, entry.expect_slip, entry.expect_data,
+                                     entry.expect_fexp_valid, entry.expect_fexp_freq);
+    if (line >= steady_first) begin
+      steady_cycles++;
+      if (dm_valid === 1'b1) steady_valid++;
+    end
+    if (test_name == "freq_step") track_loop_delay(line, entry.valid && entry.rst_n, entry.data);
+    rst_n = entry.rst_n;
+    eq_valid = entry.valid;
+    eq_data = entry.data;
+    recent_lines[line % REPEAT_MAX] = entry;
+    case_line_number++;
+    if (case_line_number % 5000 == 0 || (case_line_number < 5000 && case_line_number % 250 == 0))
+      $display("%s: line %0d, %0d mismatches", path, case_line_number, mismatches);
+  endtask
+
   task automatic play_case(string path);
     int fd;
     int fields;
-    int line = 0;
+    int period_lines, count;
     string text;
     logic [31:0] config_words [4];
     logic has_config = 1'b0;
-    logic in_rst_n, in_valid, check, expect_valid, expect_slip, expect_fexp_valid;
-    logic [1023:0] in_data, expect_data;
-    logic [15:0] expect_fexp_freq;
+    case_line_t entry;
+    case_read_t read_entry;
 
     fd = $fopen({path, ".cfg"}, "r");
     if (fd != 0) begin
@@ -609,37 +672,46 @@ module cr_top_tb;
     #(period * 0.25);
     check_reset_outputs("before the case");
 
-    // One line a cycle: compare the outputs shown after edge j, then drive line j
+    // A cycle line, a repeat of the lines before it, or a ring read to start
+    case_line_number = 0;
     while ($fgets(text, fd) > 0) begin
       if (text.len() < 8) continue;
-      fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h", in_rst_n, in_valid, in_data, check,
-                       expect_valid, expect_slip, expect_data, expect_fexp_valid, expect_fexp_freq);
+      if (text.substr(0, 5) == "repeat") begin
+        if ($sscanf(text, "repeat %d %d", period_lines, count) != 2 || period_lines < 1 ||
+            period_lines > REPEAT_MAX || period_lines > case_line_number) begin
+          mismatch($sformatf("%s.vec after line %0d: bad directive %s", path, case_line_number, text));
+          finish_run();
+        end
+        repeat (count)
+          for (int k = period_lines; k > 0; k--)
+            play_line(path, recent_lines[(case_line_number - period_lines) % REPEAT_MAX]);
+        continue;
+      end
+      if (text.substr(0, 3) == "read") begin
+        if ($sscanf(text, "read %h %h", read_entry.address, read_entry.value) != 2) begin
+          mismatch($sformatf("%s.vec after line %0d: bad directive %s", path, case_line_number, text));
+          finish_run();
+        end
+        case_reads.push_back(read_entry);
+        continue;
+      end
+      fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h", entry.rst_n, entry.valid, entry.data, entry.check,
+                       entry.expect_valid, entry.expect_slip, entry.expect_data, entry.expect_fexp_valid,
+                       entry.expect_fexp_freq);
       if (fields != 9) begin
-        mismatch($sformatf("%s.vec line %0d: %0d fields read", path, line, fields));
+        mismatch($sformatf("%s.vec line %0d: %0d fields read", path, case_line_number, fields));
         finish_run();
       end
-      @(posedge clk);
-      #(period * 0.25);
-      if (check) check_case_line(line, expect_valid, expect_slip, expect_data, expect_fexp_valid,
-                                 expect_fexp_freq);
-      if (line >= steady_first) begin
-        steady_cycles++;
-        if (dm_valid === 1'b1) steady_valid++;
-      end
-      if (test_name == "freq_step") track_loop_delay(line, in_valid && in_rst_n, in_data);
-      rst_n = in_rst_n;
-      eq_valid = in_valid;
-      eq_data = in_data;
-      line++;
-      if (line % 250 == 0) $display("%s: line %0d, %0d mismatches", path, line, mismatches);
+      play_line(path, entry);
     end
     $fclose(fd);
-    if (line == 0) begin
+    if (case_line_number == 0) begin
       mismatch($sformatf("%s.vec is empty", path));
       finish_run();
     end
-    case_lines += line;
-    $display("%s: %0d lines played, %0d mismatches", path, line, mismatches);
+    wait (case_reads.size() == 0 && !case_reader_busy);
+    case_lines += case_line_number;
+    $display("%s: %0d lines played, %0d mismatches", path, case_line_number, mismatches);
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -654,6 +726,10 @@ module cr_top_tb;
   localparam int CONFIG_MASK = 40;
   localparam int RELOAD_DELAY = 16;
   localparam int RELOAD_MASK = 230;
+  localparam int RESET_GAPS = 64;
+  localparam int RING_GAPS = 10;
+  localparam int LONG_RESET_READ_IDLE = 5;
+  localparam int TRANSFER_SWEEP = 48;
 
   typedef struct packed {
     logic enable;
@@ -1397,6 +1473,25 @@ module cr_top_tb;
     ring_drain();
   endtask
 
+  // Ring reset of the minimum length, with the pin released after the given idle cycles
+  task automatic ring_reset_short(int idle_after);
+    ring_slot(1'b0, 8'h00);
+    ring_pin(1'b0);
+    ring_idle(3);
+    ring_slot(1'b0, 8'h00);
+    ring_pin(1'b1);
+    ring_idle(idle_after);
+  endtask
+
+  // rst_n twice, the second time a given number of cycles after the first ends, while the
+  // status handshake restarts and the reload that it asks for crosses to the clk side
+  task automatic reset_in_reload(int gap);
+    rst_pulse(16);
+    repeat (gap) @(posedge clk);
+    rst_pulse(16);
+    clk_wait(RELOAD_MASK + 20);
+  endtask
+
   task automatic run_resets();
     int gains [3] = '{2, 9, 0};
     start_predicted_run();
@@ -1446,6 +1541,26 @@ module cr_top_tb;
     read_registers(32'h1, 32'h5, 32'hE000, 32'h400, FREQ_EIGHTH);
     gen_allow_switch = 1'b1;
 
+    // A long ring reset while slips are counted. A SLIP_COUNT read soon after it must return
+    // the count, not a snapshot taken before the reset.
+    $display("resets: long ring_rst_n while slips are counted, SLIP_COUNT read soon after it");
+    ring_slot(1'b0, 8'h00);
+    ring_pin(1'b0);
+    begin
+      logic [31:0] count_before = status_count;
+      ring_idle(30);
+      gen_allow_switch = 1'b0;
+      ring_idle(40);
+      if (status_count == count_before) bench_fault("no slip counted during the long ring reset");
+    end
+    ring_slot(1'b0, 8'h00);
+    ring_pin(1'b1);
+    ring_idle(LONG_RESET_READ_IDLE);
+    ring_read(8'd0, ADDR_SLIP_COUNT, status_count);
+    ring_drain();
+    read_registers(32'h1, 32'h4, 32'h0, 32'h400, FREQ_EIGHTH);
+    gen_allow_switch = 1'b1;
+
     // ring_rst_n alone in mid-traffic: the ring registers and the clk copies return to their
     // reset values, and f stays at -8192 because the loop runs
     $display("resets: ring_rst_n alone");
@@ -1454,6 +1569,20 @@ module cr_top_tb;
     ring_drain();
     clk_wait(CONFIG_MASK);
     read_registers(32'h1, 32'h4, 32'h0, 32'h400, FREQ_EIGHTH);
+
+    // A ring reset ends, the status handshake starts afresh and the toggle flips, and a
+    // second ring reset falls on each ring cycle of that. FREQ must come back each time.
+    gen_allow_switch = 1'b0;
+    clk_wait(350);
+    for (int gap = 0; gap < RING_GAPS; gap++) begin
+      $display("resets: ring_rst_n again %0d ring cycles after a ring reset", gap);
+      ring_reset_short(gap);
+      ring_reset_short(LONG_RESET_READ_IDLE);
+      ring_read(8'd0, ADDR_FREQ, 32'(FREQ_EIGHTH));
+      ring_drain();
+    end
+    read_registers(32'h1, 32'h4, 32'h0, 32'h400, FREQ_EIGHTH);
+    gen_allow_switch = 1'b1;
 
     // Back to f = 0 through the hold, then each GAIN seen through one class change without a
     // bubble before it, which measures -128: f = -128 >>> GAIN
@@ -1498,7 +1627,10 @@ module cr_top_tb;
     ring_wait(4);
     #2.0;
     ring_rst_n = 1'b1;
-    ring_idle(4);
+    ring_idle(2);
+    ring_access(8'd0, 1'b0, ADDR_CTRL, 32'h0, 32'h1, EXPECT_OPTIONAL);
+    ring_read(8'd0, ADDR_GAIN, 32'h4);
+    ring_drain();
     clk_wait(300);
     read_registers(32'h1, 32'h4, 32'h0, 32'h400, 0);
 
@@ -1532,6 +1664,63 @@ module cr_top_tb;
     clk_wait(100);
     read_registers(32'h0, 32'h4, 32'hE000, 32'h0, FREQ_EIGHTH);
     if (status_count != 0) bench_fault("a slip was predicted with SLIP_THR 0");
+
+    // A second rst_n falls on each clk cycle of the restart after a first one. INIT_FREQ
+    // -8192 with ENABLE 0 shows on fexp_freq only once the reload has reached the copies.
+    // The sweep is long, so only the runs with an even seed play it.
+    if (seed % 2 == 0) begin
+      gen_mode = GEN_IDLE;
+      gen_class = 1'b0;
+      for (int gap = 0; gap < RESET_GAPS; gap++) begin
+        if (gap % 16 == 0) $display("resets: rst_n again %0d to %0d cycles after a reset", gap, gap + 15);
+        reset_in_reload(gap);
+      end
+      read_registers(32'h0, 32'h4, 32'hE000, 32'h0, FREQ_EIGHTH);
+    end
+
+    // Sweep rst_n across each clk cycle of a configuration transfer. The write alternates
+    // SLIP_THR between 0 and 0x400, and two class changes after a bubble show which one the
+    // copies hold once the reload has run. The class is back on the axes before each reset,
+    // because the copies may be loaded before the reload when the toggle flipped during the
+    // reset, and the first word after it must not depend on that.
+    if (seed % 2 == 1) begin
+      gen_mode = GEN_IDLE;
+      ring_write(8'd0, ADDR_INIT_FREQ, 32'h0);
+      ring_write(8'd0, ADDR_CTRL, 32'h1);
+      ring_drain();
+      clk_wait(CONFIG_MASK);
+      gen_class = 1'b0;
+      gen_allow_switch = 1'b0;
+      gen_mode = GEN_TRAFFIC;
+      for (int delay = 0; delay < TRANSFER_SWEEP; delay++) begin
+        logic [31:0] threshold;
+        threshold = (delay % 2 == 0) ? 32'h400 : 32'h0;
+        if (delay % 16 == 0)
+          $display("resets: rst_n %0d to %0d clk cycles after the last byte of a configuration write",
+                   delay, delay + 15);
+        fork
+          ring_write(8'd0, ADDR_SLIP_THR, threshold);
+          begin
+            ring_wait(6);
+            #2.0;
+            clk_wait(delay);
+            rst_pulse(16);
+            gen_idle_until = clk_edge + RELOAD_MASK;
+          end
+        join
+        ring_drain();
+        clk_wait(RELOAD_MASK + 20);
+        gen_switch = SWITCH_AFTER_BUBBLE;
+        clk_wait(40);
+        gen_switch = SWITCH_AFTER_BUBBLE;
+        clk_wait(40);
+        if ((status_count != 0) != (threshold != 0))
+          bench_fault($sformatf("%0d slips predicted with SLIP_THR %0h", status_count, threshold));
+        ring_read(8'd0, ADDR_SLIP_THR, threshold);
+        ring_drain();
+      end
+      read_registers(32'h1, 32'h4, 32'h0, 32'h0, 0);
+    end
 
     // Back to f = 0 and SLIP_THR 0 in the copies, then the sweep
     gen_mode = GEN_IDLE;
@@ -1586,8 +1775,17 @@ module cr_top_tb;
     if (period <= 0.0) period = 1.0;
 
     case (test_name)
-      "workload", "clean", "offsets", "block_step", "slip", "full_scale", "reset_mid", "freq_step":
+      "workload", "clean", "block_step", "full_scale", "reset_mid", "freq_step":
         cases.push_back({"tests/cases/", test_name});
+      "offsets": begin
+        cases.push_back("tests/cases/offsets");
+        cases.push_back("tests/cases/freq_clamp");
+        cases.push_back("tests/cases/fast_loop");
+      end
+      "slip": begin
+        cases.push_back("tests/cases/slip");
+        cases.push_back("tests/cases/slip_count");
+      end
       "bubbles": begin
         cases.push_back("tests/cases/bubbles_0100");
         cases.push_back("tests/cases/bubbles_0200");
@@ -1603,7 +1801,8 @@ module cr_top_tb;
     // Watchdog in simulated time, a few times the length of each run
     case (test_name)
       "ring": watchdog_ns = 30000;
-      "resets": watchdog_ns = 80000;
+      "resets": watchdog_ns = 120000;
+      "slip": watchdog_ns = 150000;
       default: watchdog_ns = 20000;
     endcase
     if (period > 1.0) watchdog_ns = int'(real'(watchdog_ns) * period);
@@ -1621,6 +1820,9 @@ module cr_top_tb;
     $display("test %s, clk period %0.3f ns, ring_clk offset %0.3f ns", test_name, period, ring_offset);
 
     if (cases.size() > 0) begin
+      fork
+        case_reader();
+      join_none
       foreach (cases[k]) play_case(cases[k]);
       repeat (30) @(posedge clk);
       if (test_name == "workload") begin
