@@ -152,3 +152,51 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 9,362 of its own (placed)
      - 1,124 (placed)
      - 3.7% of its rows
+   * - r11
+     - cr_slice
+     - c0e7241 with hold margins of 30 ps, stopped
+     - global route
+     - -0.9 (global route)
+     - not kept
+     - not kept
+     - 0
+     - not routed
+     - not kept
+     - not kept
+     - 54.96%
+   * - r12
+     - cr_slice
+     - c0e7241 with hold margins of 24 ps, lost with its machine
+     - detailed route, not finished
+     - +7.8 (global route)
+     - 0
+     - +20.5 (FF, global route)
+     - 0
+     - not routed
+     - as r13
+     - as r13
+     - as r13
+   * - r13
+     - cr_slice
+     - c0e7241 with hold margins of 24 ps, from an empty build folder
+     - detailed route, fill, GDS, abstract
+     - +14.3 (extracted)
+     - 0
+     - +18.6 (FF, extracted)
+     - 0
+     - 0 (router)
+     - 54,639
+     - 6,725
+     - 54.2%
+   * - r14
+     - cr_top
+     - r13's copy, stopped in detailed route
+     - global route
+     - +35.5 (global route)
+     - 0
+     - +10.1 (SS, global route)
+     - 0
+     - not routed
+     - 11,945 of its own (after the tree)
+     - 1,443 (after the tree)
+     - 78.2% of the core, copies included

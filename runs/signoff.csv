@@ -2,15 +2,15 @@ name,figure,value
 cr_slice,bench_cycles,1400
 cr_slice,bench_loop_delay_cycles,13
 cr_slice,bench_symbols_per_cycle,64
-cr_slice,cell_area_um2,6607.39
+cr_slice,cell_area_um2,6642.88
 cr_slice,core_area_um2,13555.1
 cr_slice,die_area_um2,14591.3
 cr_slice,excepted_endpoints,0
 cr_slice,exceptions,2
-cr_slice,hold_slack_ns,0.004652
+cr_slice,hold_slack_ns,0.015881
 cr_slice,period_ns,1
-cr_slice,power_mw,48.8398
-cr_slice,setup_slack_ns,0.03033
-cr_slice,synth_cells,47233
-cr_slice,timed_endpoints,15320
-cr_slice,wire_length_um,172327
+cr_slice,power_mw,48.8234
+cr_slice,setup_slack_ns,0.021747
+cr_slice,synth_cells,47394
+cr_slice,timed_endpoints,15304
+cr_slice,wire_length_um,174467
