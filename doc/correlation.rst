@@ -200,11 +200,11 @@ Figures
      - 56.7%
      - 56.0%
      - 0.994
-   * - ``cr_top``, r16
-     - TOP_NETS
-     - TOP_TIMER
-     - TOP_ELMORE
-     - TOP_CAP
+   * - ``cr_top``, r09 (platform RC, Elmore delay)
+     - 1,782
+     - not measured
+     - 9.8%
+     - 1.216
 
 .. list-table:: Delay within 10% on ``cr_slice``, by attempt
    :header-rows: 1
@@ -293,7 +293,11 @@ placement, tree and global route against 14.3 ps routed), so its margins are -25
      - +1.7
      - +21.2
      - -19.5
-TOP_MARGIN_ROWS
+
+The rebuilt top has not been routed to the end yet, so its margins were not measured again.
+Its first routed run, r09, missed the routed -47.2 ps by +52.4, +50.8 and +59.6 ps with
+margins of 60, 30 and 15 ps, because the one path that set its routed slack (the OR of the
+copies' valids) is gone from the RTL.
 
 The copy meets the target at every stage, with 0.5 ps to spare after global route.
 

@@ -158,7 +158,7 @@ way after they were built. These rows are the faults shown.
      - Fixed at the cause (row L3): each lane's input register loads in every cycle, so
        ``in_valid`` reaches only one register in a copy, the copy's budget for it is 700 ps
        and the top's wire has 250 ps. The shift of the copies' clock is gone.
-     - the top's routed timing (r16) and flat timing
+     - the top's routed timing (r17) and flat timing
    * - T2
      - The ``rst_n`` synchronizer's first stage is fixed beside the pin and its second stage
        is placed near the copies' reset flop in the column, so the hop between them takes
@@ -175,7 +175,7 @@ way after they were built. These rows are the faults shown.
      - low
      - Fixed (row L2): the trunk is balanced on the mean of both sides, with the copy's mean
        register latency measured on its own extraction at each corner.
-     - the tree stage's log (r16); flat timing
+     - the tree stage's log (r17); flat timing
    * - T4
      - The balance loops assume every inserted buffer adds delay; one pass moved the copies
        earlier, and the skew loop stops at its pass limit without an error.
@@ -224,7 +224,7 @@ answers them.
        copy 0. The copies are not all equal, as the finding assumed: copy 0's ``est_valid``
        is copies 1 to 7's one cycle later, because of its wrap register. The testbench
        asserts that relation in every cycle.
-     - bench (16 of 16), mutants and equivalence; the top's routed timing (r16)
+     - bench (16 of 16), mutants and equivalence; the top's routed timing (r17)
    * - L2
      - Hold at FF missed by 44.1 ps on 374 endpoints into the copy beside the column, and
        flat timing by -40.7 ps setup and -62.2 ps hold: on extracted wires the copies'
@@ -236,14 +236,14 @@ answers them.
        top's own registers are no longer stretched to the west edge (run r14's record).
        Flat timing reports the skew of each copy against the column at every corner and
        mode and fails over 30 ps.
-     - flat timing at SS, TT and FF in both modes (r16)
+     - flat timing at SS, TT and FF in both modes (r17)
    * - L3
      - ``eq_valid`` across the row (row T1) was met by shifting the copies' clock later by
        their port slack, which cost every link from a copy to the column the same amount.
      - medium
      - ``in_valid`` now ends at one register inside the copy (budget 700 ps), the top's wire
        has 250 ps, and the shift is removed. The 450 ps input budget and the interface stay.
-     - the top's routed timing (r16)
+     - the top's routed timing (r17)
    * - L4
      - IR drop at the top: VDD 10.2% and VSS 2.45% against 2.2% (r10). The south strip had
        no VDD strap within reach of its M5 straps, so its rails were fed along M1 and M2 from
@@ -252,14 +252,14 @@ answers them.
      - Every strip gets an M6 strap of the rail that the M6 pitch leaves out of it, over the
        strip's own M5 straps, and the mesh is widened. The drop is derived in the
        floorplan's power section.
-     - the sign-off's IR check on r16; the drop map in ``runs/``
+     - the sign-off's IR check on r17; the drop map in ``runs/``
    * - L5
      - 23 pins over the 320 ps signal slew limit at SS (r10), on repair buffers of long strip
        nets whose extracted slew exceeded the estimate.
      - medium
      - Repair keeps 20% of the slew limit at placement and 10% after global route, on the
        fitted RC of each level, and the ECO repairs what the extraction still shows.
-     - the sign-off's electrical check on r16
+     - the sign-off's electrical check on r17
    * - L6
      - Clock-pin slew at TT of 102.8 ps against 60 ps on 35 ``ring_clk`` flops (r10):
        placement repair buffered the ``ring_clk`` net before the tree, and the tree kept the
@@ -269,7 +269,7 @@ answers them.
        50 ps of estimated slew at SS is split and repeated. ``scripts/clock_slew.sh`` reads
        the slew at every clock-tree pin at each corner and mode, and ``make signoff`` fails
        where one is over.
-     - ``scripts/clock_slew.sh`` on both levels (r15, r16)
+     - ``scripts/clock_slew.sh`` on both levels (r15, r17)
    * - L7
      - The ECO was not in the GDS chain, its detailed route started over on every net, and
        its setup repair crashed (signal 11).
@@ -281,7 +281,7 @@ answers them.
        incremental global route stops in ``grt::GlobalRouter::getPinGridPositions``, with one
        corner, no parasitics and no guides. Inside the incremental route it does not
        crash, so the ECO keeps setup repair there.
-     - the ECO stage of r16
+     - the ECO stage of r17
    * - L8
      - The copy's hold margin at FF was +4.7 ps (r08), no more than the 4 to 6 ps that flat
        timing takes from a copy's registers.
@@ -289,7 +289,7 @@ answers them.
      - The copy repairs hold to 20 ps after the tree and after global route. It lost 2 to
        4 ps to extraction in r13, so about 15 ps remain at sign-off, which covers the flat
        loss twice. 24 ps gave 18.6 ps but 54.2% utilization (r13).
-     - the copy's sign-off (r15) and flat timing (r16)
+     - the copy's sign-off (r15) and flat timing (r17)
    * - L9
      - The run behind r10 used a renamed copy of the top's sign-off configuration.
      - low

@@ -58,7 +58,37 @@ define_pdn_grid -name copies -voltage_domains CORE -macro -cells $copy_master \
     -halo [list $copy_halo $copy_grid_halo $copy_halo $copy_grid_halo]
 add_pdn_connect -grid copies -layers [list $row_strap_layer [lindex $copy_strap_layers 0]]
 
+# Keep the row straps clear of the port pins on their layer while the grid
+# is drawn. A strap that ended beside a pin at the die's edge left no room
+# for the pin's wire, and 434 spacing and short markers between ports and
+# straps stayed in detailed routing (r16).
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set keepouts {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $row_strap_layer} continue
+            if {[$box yMin] <= [$die yMin]} {
+                set y1 [$die yMin]
+                set y2 [expr {[$die yMin] + [dbu $pin_strap_reach]}]
+            } elseif {[$box yMax] >= [$die yMax]} {
+                set y1 [expr {[$die yMax] - [dbu $pin_strap_reach]}]
+                set y2 [$die yMax]
+            } else {
+                continue
+            }
+            lappend keepouts [odb::dbObstruction_create $block [$box getTechLayer] \
+                [expr {[$box xMin] - [dbu $pin_strap_clearance]}] $y1 \
+                [expr {[$box xMax] + [dbu $pin_strap_clearance]}] $y2]
+        }
+    }
+}
+puts "pdn: [llength $keepouts] port pins kept clear of the row straps"
+
 pdngen
+
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 
 # Stop on a grid island or a copy off the grid. Cells are judged once legal.
 foreach net {VDD VSS} { check_power_grid -net $net -floorplanning }

@@ -64,6 +64,13 @@ set strip_strap_offset 4.0
 # supply of the strip's outer row.
 set copy_grid_halo 0.54
 
+# Room that the row straps leave a port pin on their layer: 0.2 um either
+# side of the pin, up to 0.7 um from the die's edge, which is past the
+# strip's first rail. The straps kept there still join both rails of the
+# first row elsewhere.
+set pin_strap_clearance 0.2
+set pin_strap_reach 0.7
+
 # Via pitch of the straps' cut arrays, which the default arrays break on
 # V6 spacing and on M8 to M9
 array set via_cut_pitch {M6 0.078 M8 0.114}
