@@ -200,11 +200,11 @@ Figures
      - 56.7%
      - 56.0%
      - 0.994
-   * - ``cr_top``, r09 (platform RC, Elmore delay)
-     - 1,782
-     - not measured
-     - 9.8%
-     - 1.216
+   * - ``cr_top``, r17
+     - 1,748
+     - 18.5%
+     - 18.3%
+     - 1.027
 
 .. list-table:: Delay within 10% on ``cr_slice``, by attempt
    :header-rows: 1
@@ -293,13 +293,34 @@ placement, tree and global route against 14.3 ps routed), so its margins are -25
      - +1.7
      - +21.2
      - -19.5
+   * - ``cr_top``, r17
+     - placement
+     - +63.3
+     - 45
+     - +18.3
+     - +100.5
+     - -82.2
+   * - 
+     - clock tree
+     - +33.9
+     - 15
+     - +18.9
+     - +100.5
+     - -81.6
+   * - 
+     - global route
+     - +6.4
+     - 0
+     - +6.4
+     - +100.5
+     - -94.1
 
-The rebuilt top has not been routed to the end yet, so its margins were not measured again.
-Its first routed run, r09, missed the routed -47.2 ps by +52.4, +50.8 and +59.6 ps with
-margins of 60, 30 and 15 ps, because the one path that set its routed slack (the OR of the
-copies' valids) is gone from the RTL.
-
-The copy meets the target at every stage, with 0.5 ps to spare after global route.
+The copy meets the target at every stage, with 0.5 ps to spare after global route. The top
+misses it at every stage, on its second routed run. One path limits the top at every stage,
+``eq_valid`` across the row to ``u_slice7/in_valid``, and its estimate after global route
+reads 1,261.7 ps against 1,188.0 ps extracted. The top's factors were fitted on r09, where
+few nets used M7 and its capacitance factor came out at 1.61; on r17 the fit gives 1.09.
+The next top run takes its factors from r17 and its margins from r17's losses.
 
 Checks of the checks
 --------------------

@@ -8,10 +8,11 @@ node in a central column. These notes give what you need to place it, clock it, 
 read its views. The ports and registers are described in the interface description, the
 sizes and the power plan in the floorplan description.
 
-The figures below were measured on the routed top of run r09 with the routed copy of run r07,
-unless another run is named. They are not signed off (see the status in the project's
-overview). The figures of the release come from the release run, whose ``make handoff`` and
-``make handoff-check`` write them into the views and their tables.
+The figures below were read from the views of the routed top of run r17 and the routed copy
+of run r15, unless another run is named. The copy of run r15 is signed off, the top of run r17
+is not yet (see the status in the project's overview). The figures of the release come from
+the release run, whose ``make handoff`` and ``make handoff-check`` write them into the views
+and their tables.
 
 Pins and budgets
 ----------------
@@ -21,7 +22,7 @@ wires run straight. The data pins of copy p's lanes lie directly above and below
 lane order from west to east. Every other signal pin is on the west edge, and the east edge
 has none.
 
-.. list-table:: Pins of ``cr_top`` by edge (layout of run r09)
+.. list-table:: Pins of ``cr_top`` by edge (LEF view of run r17)
    :header-rows: 1
 
    * - edge
@@ -118,14 +119,15 @@ and FF is an estimate, because the SRAM's model is typical only.
      - 39.0 ps
      - ``clkbuf_sram_u_delay_buffer_g_memory_1_u_sram_u_memory_rclk/A``
 
-The top of run r13 has not been measured yet. In an earlier run, 35 ``ring_clk`` flip-flops
-of the top were at 102.8 ps at TT.
+The slew is not part of the views, so the table above is still that of the slice of run r13
+and gives no figure of the copy of run r15. For the same reason no figure of the top of run r17
+is given here. In an earlier run, 35 ``ring_clk`` flip-flops of the top were at 102.8 ps at TT.
 
 Balance your clock tree so that your registers next to the block are clocked at the mean
 arrival below. The arrival is counted from the block's clock pin to the clock pins of the
 top's own registers, midway between their early and late arrival, on the extracted wires.
 
-.. list-table:: Clock arrival at the top's own registers, from the clock pin (run r09)
+.. list-table:: Clock arrival at the top's own registers, from the clock pin (views of run r17)
    :header-rows: 1
 
    * - clock
@@ -134,20 +136,22 @@ top's own registers, midway between their early and late arrival, on the extract
      - TT mean (range)
      - FF mean (range)
    * - ``clk``
-     - 656
-     - 407.3 ps (363.9 to 450.7)
-     - 309.0 ps (283.1 to 334.4)
-     - 253.8 ps (238.1 to 272.6)
+     - 650
+     - 483.1 ps (466.1 to 489.9)
+     - 355.6 ps (348.5 to 378.9)
+     - 282.2 ps (275.7 to 316.7)
    * - ``ring_clk``
      - 145
-     - 358.8 ps (337.1 to 422.2)
-     - 289.9 ps (273.8 to 346.6)
-     - 252.4 ps (239.3 to 305.4)
+     - 582.6 ps (509.2 to 686.5)
+     - 449.2 ps (396.6 to 529.2)
+     - 373.3 ps (332.9 to 439.4)
 
 Note that the copies' registers, which take ``eq_data`` and drive ``dm_data``, are clocked
-later than the top's own. In the flat timing of run r10 their medians were 103 to 128 ps
-after the top's median at SS, 89 to 110 ps at TT and 81 to 99 ps at FF. The budgets and the
-timing views count from the top's own registers, as above.
+later than the top's own. In the flat timing of run r17, counted by the late arrival, the
+copies' means were 10.8 to 39.9 ps after the top's mean at SS, 19.2 to 44.2 ps at TT and 25.9
+to 48.3 ps at FF, with ``u_slice0`` the latest and ``u_slice6`` the earliest. Flat timing bounds
+this difference at 30 ps, and run r17 exceeds it at 3 copies at SS, 4 at TT and 6 at FF. The
+budgets and the timing views count from the top's own registers, as above.
 
 Resets
 ------
@@ -206,6 +210,9 @@ nine chains enter on ``scan_in`` and leave on ``scan_out`` at the west edge. Swi
 ``scan_en`` only while the clocks run at the shift period, and hold it low in functional
 operation, because the sign-off of both modes holds it constant.
 
+The views carry no chain order, so the chains below are from the scan shift simulation of
+run r10.
+
 .. list-table:: Scan chains (scan shift simulation of run r10)
    :header-rows: 1
 
@@ -243,7 +250,9 @@ columns), each on the nearest stripe of its rail. The list of points is
 
 The static drop allowed for the block is 3% of the 0.7 V supply per rail. Of that, 0.8% is
 inside each copy and 2.2% in the top's grid, from the bumps down. Your grid above the bumps
-and the bumps themselves are not part of that budget. Note that the top misses its share.
+and the bumps themselves are not part of that budget. Note that the top of run r10 misses its
+share. The views carry no supply analysis, so the table gives the runs in which the drop was
+last analysed.
 
 .. list-table:: Static drop per rail
    :header-rows: 1
@@ -270,7 +279,7 @@ eight areas open on every layer up to M5 (implants, M1 to M5 and the cuts betwee
 M6 to M9 stay blocked above them, and the block uses M1 to M5 all around them, so the layout
 gives a sensor there no route out. How the sensor is placed and connected is still open.
 
-.. list-table:: Keep-outs in the block's coordinates, um (layout of run r09)
+.. list-table:: Keep-outs in the block's coordinates, um (views of run r17)
    :header-rows: 1
 
    * - copy
@@ -361,17 +370,20 @@ folder. The views are built, never committed.
    * - ``manifest.tsv``
      - every view with its size and SHA-256, the routed file it comes from with that file's
        date and SHA-256, and the commit (marked ``dirty`` when a tracked file differed from
-       it), and the run, which you name with ``make handoff HANDOFF_RUN=r13``
+       it), and the run, which you name with ``make handoff HANDOFF_RUN=r17``
 
 Read the LEF after the kit's technology LEF, and one Liberty corner in each session, or one
-for each scene with ``define_corners``. The SRAM has a typical view only, so the timing of
+for each scene with ``define_corners``. The manifest takes one run name for both levels, so
+the copy's views of run r15 are listed under r17 with the top's. Their source dates and
+SHA-256 tell the copy's routed files apart. The SRAM has a typical view only, so the timing of
 any path through it at SS and FF is an estimate, which the check marks with ``~``.
 
 The SDC files need no helper scripts. Each budget names its reference register's clock pin
 with ``-reference_pin``, so read the SDC on the level's own netlist (``LEVEL.v``), with the
 copy's views for the top, and take the pin names of the same run, since they change from run
 to run. The SDC was read back in a fresh ``sta`` session on the netlist and extraction, and
-gave the same setup and hold slack as the session that wrote it.
+gave the same setup and hold slack as the session that wrote it, in both modes of both levels
+(runs r15 and r17).
 
 ``make handoff-check`` reads the LEF and Liberty of each level at each corner as a chip
 would, in a session of its own, and places the level in a small wrapper. At the top it also
@@ -379,36 +391,42 @@ clocks the wrapper, gives its ports the budgets and times them. It fails when a 
 missing, empty or changed since the manifest, when the LEF and the Liberty disagree on the
 pins, when a supply pin is missing, when a keep-out is blocked, or when the flat timing of
 the same netlists (``build/flat_timing``, from ``scripts/flat_timing.sh``) is missing or of
-another netlist. The views of ``cr_slice`` from run r13 passed it at SS, TT and FF (439
-signal pins, ``VDD`` and ``VSS``, the keep-out open on M1 to M5 and the implants). Its tables in ``build/handoff/check`` give three figures for each port group: from
-the views, from the routed top with its copies' views, and from flat timing. The flat figure
-is the worst path of the group among those that the flat report lists (the worst of the
-whole block and the worst across the copies' edge), and it counts the budgets from the mean
-of every register, the copies' included, so it reads lower than the others where the
-copies' later clock counts.
+another netlist. The views of the copy of run r15 and of the top of run r17 passed it at SS,
+TT and FF, with 439 and 2,109 signal pins, ``VDD`` and ``VSS``, and every keep-out (one in
+the copy, eight in the top) open on M1 to M5. The check reads the keep-outs only on the layers
+of the keep-out table, so the implants over them are not checked. Its tables in
+``build/handoff/check`` give three figures for each port group: from the views, from the
+routed top with its copies' views, and from flat timing. The flat figure is the worst path of
+the group among those that the flat report lists (the worst of the whole block and the worst
+across the copies' edge), and it counts the budgets from the mean of every register, the
+copies' included, so it reads lower than the others where the copies' later clock counts.
 
-.. list-table:: Port slack at SS in ps: views, routed top, flat (run r09, flat timing r10)
+.. list-table:: Port slack at SS in ps: views, routed top, flat (run r17)
    :header-rows: 1
 
    * - ports
      - setup
      - hold
    * - ``eq_``
-     - 179.2, 157.4, -13.4
-     - 46.5, 26.0, 127.0
+     - 136.5, 114.2, 41.8
+     - 107.2, 75.1, not listed
    * - ``dm_``
-     - 105.9, 120.5, 264.1
-     - 53.3, 65.6, 105.5
+     - 199.0, 224.6, 257.7
+     - 92.6, 107.2, 106.9
    * - ``fexp_``
-     - 255.8, 280.3, not listed
-     - 37.4, 50.6, -62.2
+     - 237.2, 267.2, not listed
+     - 64.5, 80.3, not listed
    * - ``ring_in_``
-     - 5347.9, 5310.4, 5300.8
-     - 221.5, 190.1, not listed
+     - 5246.4, 5194.8, 5184.8
+     - 299.8, 253.6, not listed
    * - ``ring_out_``
-     - 5476.2, 5482.3, not listed
-     - 316.7, 308.7, not listed
+     - 5382.4, 5406.2, not listed
+     - 310.3, 318.4, not listed
 
-Across the three corners the views read from 24.5 ps below to 37.5 ps above the routed top.
-The routed top misses one budget, the hold of ``eq_`` at FF (-11.6 ps at ``u_slice4``), where
-the views give +2.3 ps. No port path of this run touches the SRAM.
+Across the three corners the views read from 30.0 ps below to 51.6 ps above the routed top.
+Where flat timing lists a port path, it reads 81.0 to 94.7 ps below the views for the setup of
+``eq_`` and 37.4 to 61.6 ps below them for the setup of ``ring_in_``, and 54.3 to 58.7 ps above
+them for the setup of ``dm_``. The views and the routed top meet every budget at every corner.
+The smallest margin is the hold of ``eq_`` at FF, 8.7 ps on the routed top (at
+``u_slice3/in_data[45]``), 18.5 ps in the views and 27.6 ps in flat timing. No port path of
+this run touches the SRAM, so none of these figures is an estimate.

@@ -11,7 +11,7 @@ HANDOFF_CPUS   ?= 10
 HANDOFF_RUN    ?=
 HANDOFF_LOGS   := $(HANDOFF_OUT)/logs
 HANDOFF_HASH   := $(HANDOFF_OUT)/.hash
-HANDOFF_RUN    := taskset -c $(HANDOFF_CPUS) $(OPENROAD)
+HANDOFF_OPENROAD := taskset -c $(HANDOFF_CPUS) $(OPENROAD)
 HANDOFF_STA    := taskset -c $(HANDOFF_CPUS) sta -no_init -no_splash -threads 1 -exit
 HANDOFF_KLAYOUT := taskset -c $(HANDOFF_CPUS) klayout -zz
 HANDOFF_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -47,7 +47,7 @@ $(HANDOFF_HASH)/$(1)_$(corner): $(HANDOFF_HASH)/$(1)_routed $(if $(filter SS,$(c
 $(HANDOFF_OUT)/$(1)/$(1)_$(corner).lib: $(HANDOFF_HASH)/$(1)_$(corner)
 	$$(call handoff_run,$(1),$(corner),CORNER=$(corner) \
 	    $(if $(filter SS,$(corner)),$(addprefix COPY_KEEPOUT=,$(call handoff_copy_keepout,$(1)))) \
-	    $(call handoff_env,$(1)) $(HANDOFF_RUN) flow/handoff.tcl)
+	    $(call handoff_env,$(1)) $(HANDOFF_OPENROAD) flow/handoff.tcl)
 $(HANDOFF_OUT)/$(1)/$(1)_$(corner)_clocks.tsv $(if $(filter cr_top,$(1)),$(HANDOFF_OUT)/$(1)/$(1)_$(corner)_ports.tsv): \
         $(HANDOFF_OUT)/$(1)/$(1)_$(corner).lib
 	@test -s $$@
@@ -67,7 +67,7 @@ $(HANDOFF_HASH)/$(1)_$(mode): $(HANDOFF_HASH)/$(1)_routed $(HANDOFF_OUT)/$(1)/$(
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) flow/handoff_sdc.tcl scripts/handoff_sdc_check.tcl \
 	    $(call handoff_inputs,$(1))
 $(HANDOFF_OUT)/$(1)/$(1)_$(mode).sdc: $(HANDOFF_HASH)/$(1)_$(mode)
-	$$(call handoff_run,$(1),$(mode),MODE=$(mode) $(call handoff_env,$(1)) $(HANDOFF_RUN) flow/handoff_sdc.tcl)
+	$$(call handoff_run,$(1),$(mode),MODE=$(mode) $(call handoff_env,$(1)) $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl)
 	$$(call handoff_run,$(1),$(mode)_read_back,MODE=$(mode) $(call handoff_env,$(1)) \
 	    $(HANDOFF_STA) scripts/handoff_sdc_check.tcl)
 	@grep -h "^handoff_sdc_check:.*PASS" $(HANDOFF_LOGS)/$(1)_$(mode)_read_back.log

@@ -200,3 +200,39 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 11,945 of its own (after the tree)
      - 1,443 (after the tree)
      - 78.2% of the core, copies included
+   * - r15
+     - cr_slice
+     - 44ee6ac (hold margins 20 ps, repair targets from stage losses); whole sign-off run
+     - SIGNOFF PASS
+     - +21.7 (SS)
+     - 0
+     - +15.9 (FF)
+     - 0
+     - 0 (router, deck)
+     - 53,518
+     - 6,643
+     - 53.6%
+   * - r16
+     - cr_top
+     - r15's copy, far clock branch, strip straps; stopped in detailed route
+     - global route
+     - +8.6 (global route)
+     - 0
+     - -0.4 (FF, global route)
+     - 0
+     - 434 (router, pass 11, all port to strap on M5)
+     - not kept
+     - not kept
+     - not kept
+   * - r17
+     - cr_top
+     - r15's copy, grid clear of the port pins, ECO in the chain; whole sign-off run
+     - sign-off fails: slack (hold), routing rules after the ECO
+     - +100.5 (SS, extracted)
+     - 0
+     - -0.52 (FF, 1 endpoint)
+     - 0
+     - 0 (router); 23,668 Min_Area and 613 Corner_Spacing (sign-off's rule check)
+     - 11,784 of its own
+     - 1,392
+     - 78.2% of the core, copies included
