@@ -269,7 +269,8 @@ answers them.
        50 ps of estimated slew at SS is split and repeated. ``scripts/clock_slew.sh`` reads
        the slew at every clock-tree pin at each corner and mode, and ``make signoff`` fails
        where one is over.
-     - ``scripts/clock_slew.sh`` on both levels (r15, r17)
+     - ``scripts/clock_slew.sh`` on both levels: passes on the copy (r15); on the top (r17)
+       the registers' pins pass, and two buffers of the tree itself still reach 78 ps at SS
    * - L7
      - The ECO was not in the GDS chain, its detailed route started over on every net, and
        its setup repair crashed (signal 11).

@@ -110,5 +110,18 @@ capacitance ratio 1.027. ``scripts/stage_margins.py cr_top``: -82.2, -81.6 and -
 the limiting path at every stage, ``eq_valid`` to ``u_slice7/in_valid``, reads 1,261.7 ps at
 global route and 1,188.0 ps extracted.
 
+``scripts/clock_slew.sh cr_top`` reads every clock-tree pin on the extraction and fails at SS
+and TT::
+
+    clock_slew: cr_top SS func 1519 clock pins, worst 78.0 ps at clkbuf_0_clk/A (buffer) against 60 ps, 4 over: FAIL
+    clock_slew: cr_top TT func 1519 clock pins, worst 61.6 ps at clkbuf_slew_123/A (buffer) against 60 ps, 2 over: FAIL
+    clock_slew: cr_top FF func 1519 clock pins, worst 59.7 ps at clkbuf_slew_123/A (buffer) against 60 ps, 0 over: PASS
+
+The worst pins are the inputs that the last BUFx4 of the register tree's balance chain
+drives (the tree's root buffer and a delay buffer), and a repeater of the slew pass 60 um
+from the one before. The sign-off's clock group, which judges the clock pins of the
+registers, passes. ``scripts/scan_shift.sh cr_top`` flushes all 9 chains, and
+``scripts/slvt_share.sh`` reads 0.43% SLVT over 438,873 logic cells.
+
 ``make handoff`` built all 31 views of both levels, and the hand-off check read the top's LEF
 and Liberty back at SS, TT and FF with no port budget missed.
