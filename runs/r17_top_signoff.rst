@@ -41,7 +41,14 @@ itself (design review row L9)::
             fail rules/Min_Area/M2: 13942 in .../routing/violations.txt
             fail rules/Corner_Spacing/M4: 294 in .../routing/violations.txt
 
-Every other group up to routing passed: bench, equivalence, gate-level simulation,
+    FAIL  drc          3 of 6 items passed, 3230 s
+            fail rule/V1.M2.EN.2: 9818 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+            fail rule/M3.S.6: 143 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...; stock blocks have none
+            fail rule/M2.S.6: 14 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
+    SIGNOFF FAIL cr_top (not signed off): 23 passed; failed: routing, ir, drc, clocks, electrical, record; open: slack
+
+The failures of ir, clocks, electrical and record are only their pending rows, under which
+nothing fails any more. Every other group passed: bench, equivalence, gate-level simulation,
 coverage, parasitics, corners, crossings, power, grid, exceptions, SDC, macros and LVS. The
 groups that failed only on a pending row now pass: signal slew and capacitance (row L5),
 clock-pin slew at every corner (row L6) and the static drop with the bump array as sources
@@ -80,7 +87,7 @@ repair reached +10.0 ps on every hold path and did not touch this net, so the ro
 1,436 nets that it changed moved this path by 10.5 ps. The clock to ``u_slice0`` or the
 coupling around it is the likely channel, which was not traced.
 
-Routing rules. The router counted no marker after the ECO, while the sign-off's rule check
+Routing rules and DRC. The router counted no marker after the ECO, while the sign-off's rule check
 counts minimum-area and corner-spacing markers on nets all over the column. The ECO's route
 step holds the 12,989 routed nets as special wire while it routes the changed ones and
 releases them afterwards. That round trip most likely drops the minimum-area patches that

@@ -227,7 +227,7 @@ area without SRAMs and taps. The record of each run is beside this file.
    * - r17
      - cr_top
      - r15's copy, grid clear of the port pins, ECO in the chain; whole sign-off run
-     - sign-off fails: slack (hold), routing rules after the ECO
+     - SIGNOFF FAIL: hold (1 endpoint), routing rules and DRC after the ECO
      - +100.5 (SS, extracted)
      - 0
      - -0.52 (FF, 1 endpoint)
