@@ -8,7 +8,9 @@
 # wire lengths and buffers, which keeps the blocks balanced whatever the
 # wire RC turns out to be after routing.
 set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
-set delay_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+# The balance chain's last buffer drives the register tree's root across
+# the column. As a BUFx4 it gave that pin 78 ps of slew at SS in r17.
+set delay_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set leaf_buffer [$db findMaster BUFx8_ASAP7_75t_L]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
@@ -185,3 +187,22 @@ for {set pass 1} {$pass <= 40} {incr pass} {
         break
     }
 }
+
+# Route the long clock nets of this level at double spacing on M4 to M7:
+# the trunk, the balance chain and the repeater chains of the slew pass. At
+# the default spacing the trunk's coupling in the north strip was four times
+# its ground capacitance in r17, and set the west copies' clock 48 ps and the
+# east ones 20 ps later on extraction than on the estimate that balanced
+# them. The width stays: double-width wires on M4 and M5 broke the layers'
+# rectangle-only rule at every via, and the router did not converge.
+create_ndr -name clock_wide -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+set wide_nets 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^clkbuf_(trunk_|register_delay_|far_root$)} $name]
+        && !([string match clkbuf_slew_* $name] && [string match BUFx12f* $master])} continue
+    assign_ndr -ndr clock_wide -net [[[$inst findITerm Y] getNet] getName]
+    incr wide_nets
+}
+puts "cts: $wide_nets clock nets at double spacing"

@@ -51,6 +51,42 @@ proc wire_shapes {net} {
     return $shapes
 }
 
+# Minimum-area patches of a routed net, each as its layer and box. The path
+# iterator leaves them out, so their offsets are read from the wire's own
+# codes (a rectangle code and three operands), and their layer and anchor
+# point from the decoder, in the same order.
+proc wire_patches {net} {
+    set wire [$net getWire]
+    set offsets {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) != 14} continue
+        lappend offsets [lmap next {0 1 2 3} { $wire getData [expr {$index + $next}] }]
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set patches {}
+    set point {}
+    while {[set code [$decoder next]] != 12} {
+        if {$code == 4} {
+            set point [$decoder getPoint]
+        } elseif {$code == 5} {
+            set point [lrange [$decoder getPoint_ext] 0 1]
+        } elseif {$code == 8} {
+            if {![llength $point] || [llength $patches] >= [llength $offsets]} {
+                error "eco: patch of [$net getName] without its point or offsets"
+            }
+            lassign $point x y
+            lassign [lindex $offsets [llength $patches]] x1 y1 x2 y2
+            lappend patches [list [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] \
+                [expr {$y + $y2}]]
+        }
+    }
+    if {[llength $patches] != [llength $offsets]} {
+        error "eco: [llength $offsets] patch codes but [llength $patches] patches on [$net getName]"
+    }
+    return $patches
+}
+
 # Whether a box overlaps an edited cell
 proc crosses_edited {x1 y1 x2 y2} {
     global edited_tiles tile
@@ -83,6 +119,9 @@ proc hold_wires {nets} {
                 odb::dbSBox_create $swire $object $x1 $y1 $x2 $y2 NONE
             }
         }
+        foreach patch [wire_patches $net] {
+            odb::dbSBox_create $swire {*}$patch NONE
+        }
         set guides {}
         foreach guide [$net getGuides] {
             set box [$guide getBox]
@@ -114,10 +153,15 @@ proc release_wires {nets} {
     }
 }
 
-# The ECO takes two sessions: repair, legalization and pin access in the
-# first, the route of the changed nets in the second
+# The ECO takes three sessions: extraction of the routed wires, then repair,
+# legalization and pin access, then the route of the changed nets. The
+# extraction rewrites every wire in path order and drops the router's
+# minimum-area patches, so its session saves nothing.
 set step $::env(ECO_STEP)
-if {$step eq "repair"} {
+if {$step eq "extract"} {
+    open_corners 5_2_route
+    extract_stage 5_2_route
+} elseif {$step eq "repair"} {
     open_corners 5_2_route
     set block [ord::get_db_block]
 
@@ -126,7 +170,8 @@ if {$step eq "repair"} {
     # parasitics.
     set_propagated_clock [all_clocks]
     set ::clock_tree_built 1
-    extract_stage 5_2_route
+    foreach corner {SS FF} { read_spef -corner $corner $level_dir/5_2_route.spef }
+    read_sdc constraints/${level}_flow.sdc
     set before [dict create setup_ss [corner_slack SS max] hold_ff [corner_slack FF min]]
     puts "eco: before, [eco_figures]"
 
@@ -246,11 +291,15 @@ if {$step eq "repair"} {
         added $added resized $resized removed $removed moved $moved nets_to_route [dict size $changed] \
         crossing_nets $crossing]
 } else {
-    open_corners 5_3_eco_repair
+    # Each attempt at the route is a session of its own, since the router
+    # stops with DRT-0053 when it runs a second time in a session on nets
+    # that the first run held
+    set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+    open_corners [expr {$attempt == 1 ? "5_3_eco_repair" : "5_3_eco_retry"}]
     set block [ord::get_db_block]
     set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
 
-    # Hold every routed net, and route those that the repair session unwired
+    # Hold every routed net, and route those without wires
     set held {}
     set changed [dict create]
     foreach net [$block getNets] {
@@ -265,21 +314,25 @@ if {$step eq "repair"} {
     set route_seconds 0
     if {[dict size $changed]} {
         hold_wires $held
-        puts "eco: routing [dict size $changed] nets, holding [llength $held]"
+        puts "eco: attempt $attempt, routing [dict size $changed] nets, holding [llength $held]"
         set drc_report $reports/5_3_eco_drc.rpt
-        set route_log $reports/5_3_eco_route.log
+        set route_log $reports/5_3_eco_route_$attempt.log
+        file delete -force $drc_report
         set start [clock seconds]
-        for {set attempt 1} {1} {incr attempt} {
-            set command [list detailed_route -no_pin_access -output_drc $drc_report -verbose 1]
-            if {![catch {tee -file $route_log $command} message]} break
-            if {![string match *DRT-1231* $message] || $attempt == 3} {
-                release_wires $held
-                error "eco: detailed_route failed with $message"
-            }
+        set command [list detailed_route -no_pin_access -output_drc $drc_report -verbose 1]
+        set failed [catch {tee -file $route_log $command} message]
+        set route_seconds [expr {[clock seconds] - $start}]
+        release_wires $held
+        if {$failed && ![string match *DRT-1231* $message]} { error "eco: detailed_route failed with $message" }
+        if {!$failed} { set violations [drt::detailed_route_num_drvs] }
 
-            # Route again every net on a cell with a pin that the router could
-            # not reach (DRT-1231), since a held wire can block its access
-            set blocked [dict create]
+        # Find the nets in the way: after DRT-1231, the held nets on a cell
+        # with a pin that the router could not reach, and after a route with
+        # violations left, every net that they name. In r17's test a held
+        # input of an XOR2 and the new hold net on its other input shorted,
+        # and the router cannot move a held wire.
+        set blocked [dict create]
+        if {$failed} {
             set handle [open $route_log]
             foreach line [split [read $handle] \n] {
                 if {![string match *DRT-1231* $line]} continue
@@ -293,26 +346,36 @@ if {$step eq "repair"} {
                 }
             }
             close $handle
-            set released [dict values $blocked]
-            if {![llength $released]} {
-                release_wires $held
-                error "eco: DRT-1231 names no held net, see $route_log"
+            set reason DRT-1231
+        } elseif {$violations} {
+            set handle [open $drc_report]
+            foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set blocked $name $net }
             }
-            release_wires $released
-            foreach net $released {
-                odb::dbWire_destroy [$net getWire]
-                dict set changed [$net getName] $net
-                set held [lsearch -all -inline -exact -not $held $net]
-            }
-            puts "eco: DRT-1231, [llength $released] more nets to route"
+            close $handle
+            set reason "$violations violations"
         }
-        set route_seconds [expr {[clock seconds] - $start}]
-        set violations [drt::detailed_route_num_drvs]
-        release_wires $held
+
+        # Unwire them and route them in a new session, at most three in all
+        if {[dict size $blocked] && $attempt < 3} {
+            dict for {name net} $blocked {
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            set handle [open $reports/5_3_eco_nets.rpt [expr {$attempt == 1 ? "w" : "a"}]]
+            foreach name [lsort [dict keys $changed]] { puts $handle $name }
+            close $handle
+            save_stage 5_3_eco_retry
+            puts "eco: $reason, [dict size $blocked] nets to route again in attempt [expr {$attempt + 1}]"
+            set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
+            exec openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+            exit
+        }
+        if {$failed} { error "eco: detailed_route failed with $message" }
     }
 
     # List the routed nets
-    set handle [open $reports/5_3_eco_nets.rpt w]
+    set handle [open $reports/5_3_eco_nets.rpt [expr {$attempt == 1 ? "w" : "a"}]]
     foreach name [lsort [dict keys $changed]] { puts $handle $name }
     close $handle
 
@@ -338,6 +401,6 @@ if {$step eq "repair"} {
         hold_ff_ps [format %.1f [corner_slack FF min]] \
         slew_violations [sta::max_slew_violation_count] \
         rerouted_nets [dict size $changed] drc_violations $violations antenna_nets $antenna_nets \
-        open_nets $open_nets route_seconds $route_seconds threads [ord::thread_count]]
+        open_nets $open_nets route_seconds $route_seconds threads [ord::thread_count] attempts $attempt]
     if {$violations || $open_nets} { error "eco: $violations router violations and $open_nets open nets left" }
 }

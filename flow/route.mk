@@ -19,14 +19,16 @@ $(eval $(call stage,5_1_grt,5_1_grt.odb,$(PINNED) flow/route_global.tcl,\
 $(eval $(call stage,5_2_route,5_2_route.odb,$(PINNED) flow/route_detail.tcl,\
     $(LEVEL_DIR)/5_1_grt.odb flow/route_detail.tcl flow/corners.tcl $(COMMON)))
 
-# Timing ECO between routing and fill on the levels listed: repair on the
-# extracted wires, then routing of the changed nets only. Fill starts from
+# Timing ECO between routing and fill on the levels listed: extraction,
+# repair on the extracted wires, then routing of the changed nets only. Fill starts from
 # the ECO's checkpoint there, and from the routed one elsewhere.
 ECO_LEVELS ?= cr_top
 ROUTED := $(if $(filter $(LEVEL),$(ECO_LEVELS)),5_3_eco,5_2_route)
 ECO_INPUTS := flow/eco.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON)
-$(eval $(call stage,5_3_eco_repair,5_3_eco_repair.odb,ECO_STEP=repair $(PINNED) flow/eco.tcl,\
+$(eval $(call stage,5_3_eco_extract,5_2_route.spef,ECO_STEP=extract $(PINNED) flow/eco.tcl,\
     $(LEVEL_DIR)/5_2_route.odb $(ECO_INPUTS)))
+$(eval $(call stage,5_3_eco_repair,5_3_eco_repair.odb,ECO_STEP=repair $(PINNED) flow/eco.tcl,\
+    $(LEVEL_DIR)/5_2_route.odb $(LEVEL_DIR)/5_2_route.spef $(ECO_INPUTS)))
 $(eval $(call stage,5_3_eco,5_3_eco.odb,ECO_STEP=route $(PINNED) flow/eco.tcl,\
     $(LEVEL_DIR)/5_3_eco_repair.odb $(ECO_INPUTS)))
 $(eval $(call stage,6_final,6_final.odb,ROUTED=$(ROUTED) $(PINNED) flow/route_final.tcl,\

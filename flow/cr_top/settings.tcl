@@ -94,9 +94,11 @@ set grt_options {-critical_nets_percentage 30 -resistance_aware}
 
 # Timing ECO on extracted wires. The repair times its new nets without
 # wires, so both margins keep 10 ps for their routing, which the top's long
-# strip nets make larger than the copy's. Set eco_setup_repair to 0 if setup
+# strip nets make larger than the copy's. The route of the changed nets
+# took 10.5 ps of hold from a repaired port path in r17 (scan_in[1] to
+# u_slice0 at FF), so the hold margin is twice that. Set eco_setup_repair to 0 if setup
 # repair crashes on the top, as it does outside the incremental global route
 # (signal 11).
 set eco_setup_repair 1
 set eco_setup_margin 10
-set eco_hold_margin 10
+set eco_hold_margin 20

@@ -27,7 +27,8 @@ LEVEL_LAYERS = {
 # Pre-route RC factors on the platform's set_layer_rc figures, by level,
 # each fitted on that level's own routed extraction (doc/correlation.rst).
 # The copy's set comes from the least-squares fit of r07, with the resistance
-# raised by the delay scale of 1.155; the top's from the fit of r09. A layer
+# raised by the delay scale of 1.155. The top's set is the fit of r09 times
+# the fit of r17 against it, since r17 was routed on the r09 set. A layer
 # or cut that the level's compared nets do not use keeps the platform's
 # figures. V7 and V8 carry only the supply mesh.
 RC_FACTORS = {
@@ -36,9 +37,9 @@ RC_FACTORS = {
         "V1": 1.08, "V2": 1.08, "V3": 1.08, "V4": 1.08,
     },
     "cr_top": {
-        "M2": (1.00, 0.87), "M3": (1.00, 0.74), "M4": (1.06, 1.03), "M5": (1.00, 0.70),
-        "M6": (1.01, 0.73), "M7": (1.10, 1.61),
-        "V1": 1.03, "V2": 1.03, "V3": 1.03, "V4": 1.04, "V5": 1.03, "V6": 1.05,
+        "M2": (0.65, 0.89), "M3": (0.90, 0.85), "M4": (0.99, 0.82), "M5": (1.01, 0.89),
+        "M6": (1.01, 0.72), "M7": (1.17, 1.75),
+        "V1": 1.05, "V2": 1.06, "V3": 1.06, "V4": 1.08, "V5": 1.05, "V6": 1.10,
     },
 }
 
