@@ -142,7 +142,10 @@ own routed extraction: capacitance on each net's extracted total, and resistance
 net's total resistance with one factor for each cut layer. For the copy, whose fit was made
 on an earlier run, the resistance factors were then raised by a common scale of 1.155,
 which gave the largest share of nets within 10% of the Elmore delay. The top's factors
-come from the routed top of r09, including M6, M7 and the cuts V5 and V6.
+were first fitted on the routed top of r09, including M6, M7 and the cuts V5 and V6. Since
+r17 was routed and estimated on that set, the fit on r17 scales it again, and the table
+gives the products (from r18 on). The cuts take the ratio of r17's fitted resistance per
+cut to the set-up's.
 
 .. list-table:: Factors on the platform's figures (resistance, capacitance)
    :header-rows: 1
@@ -152,28 +155,28 @@ come from the routed top of r09, including M6, M7 and the cuts V5 and V6.
      - ``cr_top``
    * - M2
      - 1.04, 0.84
-     - 1.00, 0.87
+     - 0.65, 0.89
    * - M3
      - 1.03, 0.85
-     - 1.00, 0.74
+     - 0.90, 0.85
    * - M4
      - 1.15, 0.77
-     - 1.06, 1.03
+     - 0.99, 0.82
    * - M5
      - 1.14, 0.76
-     - 1.00, 0.70
+     - 1.01, 0.89
    * - M6
      - not used
-     - 1.01, 0.73
+     - 1.01, 0.72
    * - M7
      - not used
-     - 1.10, 1.61
+     - 1.17, 1.75
    * - V1 to V4
      - 1.08
-     - 1.03, 1.03, 1.03, 1.04
+     - 1.05, 1.06, 1.06, 1.08
    * - V5, V6
      - not used
-     - 1.03, 1.05
+     - 1.05, 1.10
    * - M1, V7, V8
      - 1.00
      - 1.00
@@ -320,7 +323,16 @@ misses it at every stage, on its second routed run. One path limits the top at e
 ``eq_valid`` across the row to ``u_slice7/in_valid``, and its estimate after global route
 reads 1,261.7 ps against 1,188.0 ps extracted. The top's factors were fitted on r09, where
 few nets used M7 and its capacitance factor came out at 1.61; on r17 the fit gives 1.09.
-The next top run takes its factors from r17 and its margins from r17's losses.
+
+The top's rebuild r18 took its factors from r17 (above) and kept the margins of 45, 15 and
+0 ps. Read from its stage metrics (the script was not run on r18), placement gave +63.5 ps,
+the tree +34.6 ps and global route +25.4 ps against +41.9 ps routed by the flow's own
+extraction, so the differences are -23.4, -22.3 and -16.5 ps. Global route now meets the
+target, and placement and the tree miss it by about 3 ps. Much of r17's gap came from the
+clock: the trunk to the copies was estimated 20 to 48 ps early against its extraction, and
+its spaced rule in r18 removed most of that. The margins measured on r18 would be about 22,
+-7 and -16 ps. They have not been applied, because every margin also sets its stage's repair
+target and needs a rebuild to be judged.
 
 Checks of the checks
 --------------------

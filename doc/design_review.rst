@@ -235,8 +235,10 @@ answers them.
        own extraction (250.3 ps at SS in r15), and the trunk balances the two means. The
        top's own registers are no longer stretched to the west edge (run r14's record).
        Flat timing reports the skew of each copy against the column at every corner and
-       mode and fails over 30 ps.
-     - flat timing at SS, TT and FF in both modes (r17)
+       mode and fails over 30 ps. The trunk's long nets have a double-spacing rule, since
+       their coupling made the copies 20 to 48 ps later extracted than estimated in r17.
+     - flat timing at SS, TT and FF in both modes: r17 +39.9 to +48.3 ps, r18 -32.8 ps at
+       SS and -14.9 ps at FF (open, ``signoff/pending``)
    * - L3
      - ``eq_valid`` across the row (row T1) was met by shifting the copies' clock later by
        their port slack, which cost every link from a copy to the column the same amount.
@@ -259,7 +261,8 @@ answers them.
      - medium
      - Repair keeps 20% of the slew limit at placement and 10% after global route, on the
        fitted RC of each level, and the ECO repairs what the extraction still shows.
-     - the sign-off's electrical check on r17
+     - the sign-off's electrical check: passes on r17; r18 has 1 pin at 363 ps, after which
+       the ECO buffers every load within 40 ps of the limit
    * - L6
      - Clock-pin slew at TT of 102.8 ps against 60 ps on 35 ``ring_clk`` flops (r10):
        placement repair buffered the ``ring_clk`` net before the tree, and the tree kept the
@@ -269,8 +272,8 @@ answers them.
        50 ps of estimated slew at SS is split and repeated. ``scripts/clock_slew.sh`` reads
        the slew at every clock-tree pin at each corner and mode, and ``make signoff`` fails
        where one is over.
-     - ``scripts/clock_slew.sh`` on both levels: passes on the copy (r15); on the top (r17)
-       the registers' pins pass, and two buffers of the tree itself still reach 78 ps at SS
+     - ``scripts/clock_slew.sh`` on both levels: passes on the copy (r15) and on the top
+       (r18, 45.4 ps at SS), where the balance chain now ends in BUFx12f
    * - L7
      - The ECO was not in the GDS chain, its detailed route started over on every net, and
        its setup repair crashed (signal 11).
@@ -281,8 +284,12 @@ answers them.
        on the routed copy: ``repair_timing -setup`` on a routed database outside the
        incremental global route stops in ``grt::GlobalRouter::getPinGridPositions``, with one
        corner, no parasitics and no guides. Inside the incremental route it does not
-       crash, so the ECO keeps setup repair there.
-     - the ECO stage of r17
+       crash, so the ECO keeps setup repair there. Extraction has a session of its own,
+       because it drops the router's minimum-area patches from every wire that it reads,
+       and the held wires carry their patches. A route with violations left sends the
+       nets that they name to a new session.
+     - the ECO stage of r17 (patches lost) and r18 (kept; 12 corner-spacing markers left,
+       open in ``signoff/pending``)
    * - L8
      - The copy's hold margin at FF was +4.7 ps (r08), no more than the 4 to 6 ps that flat
        timing takes from a copy's registers.

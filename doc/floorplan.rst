@@ -108,9 +108,12 @@ The trunk splits the row into halves, quarters and single copies, with a repeate
 estimated load slew at SS is over 50 ps is split into groups of at most 20 um, each behind a
 buffer, with repeaters every 60 um, so that the tree meets the 60 ps clock-pin slew limit at
 SS with room for extraction. Clock buffers that the builder put over a copy are moved to its
-edge first.
+edge first. The trunk, the balance chain and the repeaters are routed at twice the default
+spacing on M4 to M7. At the default spacing the trunk's coupling was four times its ground
+capacitance, and its extracted delay to the copies ran 20 to 48 ps past the estimate (run
+r17). Twice the width as well broke the rectangle-only rule of M4 and M5 at every via.
 
-Last, the register tree is delayed at its root, one buffer a pass, until the mean clock
+Last, the register tree is delayed at its root, one BUFx12f a pass, until the mean clock
 arrival at the top's registers meets the copies' registers, which sit one mean register
 latency behind the copy pins. That latency is measured on the copy's own extraction at each
 corner and written with its timing views (``abstract/cr_slice_SS.latency``). The port

@@ -146,12 +146,11 @@ top's own registers, midway between their early and late arrival, on the extract
      - 449.2 ps (396.6 to 529.2)
      - 373.3 ps (332.9 to 439.4)
 
-Note that the copies' registers, which take ``eq_data`` and drive ``dm_data``, are clocked
-later than the top's own. In the flat timing of run r17, counted by the late arrival, the
-copies' means were 10.8 to 39.9 ps after the top's mean at SS, 19.2 to 44.2 ps at TT and 25.9
-to 48.3 ps at FF, with ``u_slice0`` the latest and ``u_slice6`` the earliest. Flat timing bounds
-this difference at 30 ps, and run r17 exceeds it at 3 copies at SS, 4 at TT and 6 at FF. The
-budgets and the timing views count from the top's own registers, as above.
+Note that the copies' registers, which take ``eq_data`` and drive ``dm_data``, are not
+clocked exactly with the top's own. In the flat timing of run r18, the copies' means were
+23.4 to 32.8 ps before the top's mean at SS, 13.3 to 21.4 ps at TT and 7.4 to 14.9 ps at FF,
+with ``u_slice6`` the earliest. Flat timing bounds this difference at 30 ps, and run r18
+exceeds it at SS only. The budgets and the timing views count from the top's own registers, as above.
 
 Resets
 ------

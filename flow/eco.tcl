@@ -189,12 +189,42 @@ if {$step eq "extract"} {
     set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
+
     if {$eco_setup_repair} {
         repair_timing -setup -setup_margin $eco_setup_margin -verbose
     } else {
         puts "eco: setup repair left out"
     }
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+    # Buffer each load pin within 40 ps of the 320 ps slew limit halfway
+    # from its driver. In r18 place8076/A stayed at 363 ps at SS, at the end
+    # of a 165 um strip net: repair_design finds no parasitics of its own
+    # here (EST-0027) and passed it.
+    set_max_transition 280 [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slew_report [sta::redirect_string_end]
+    read_sdc constraints/${level}_flow.sdc
+    set slew_buffers 0
+    foreach line [split $slew_report \n] {
+        set pin [lindex $line 0]
+        if {![string match */* $pin] || [set iterm [$block findITerm $pin]] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$iterm getAvgXY] found load_x load_y
+        set name eco_slew_[incr slew_buffers]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name $name \
+            -net_name ${name}_net -location [list [um [expr {($driver_x + $load_x) / 2}]] \
+            [um [expr {($driver_y + $load_y) / 2}]]]
+        puts "eco: $name halfway from [[$driver getInst] getName] to $pin"
+    }
     puts "eco: repaired, [eco_figures]"
 
     # Legalize only the new and resized cells: every other placed cell is
@@ -289,12 +319,13 @@ if {$step eq "extract"} {
     record_metrics 5_3_eco_repair [dict create \
         setup_ss_ps [format %.1f [dict get $before setup_ss]] hold_ff_ps [format %.1f [dict get $before hold_ff]] \
         added $added resized $resized removed $removed moved $moved nets_to_route [dict size $changed] \
-        crossing_nets $crossing]
+        crossing_nets $crossing slew_buffers $slew_buffers]
 } else {
-    # Each attempt at the route is a session of its own, since the router
-    # stops with DRT-0053 when it runs a second time in a session on nets
-    # that the first run held
-    set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+    # Each attempt at the route is a session of its own (flow/eco_route.sh),
+    # since the router stops with DRT-0053 when it runs a second time in a
+    # session on nets that the first run held
+    set attempt $::env(ECO_ATTEMPT)
+    set attempts $::env(ECO_ATTEMPTS)
     open_corners [expr {$attempt == 1 ? "5_3_eco_repair" : "5_3_eco_retry"}]
     set block [ord::get_db_block]
     set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
@@ -357,8 +388,8 @@ if {$step eq "extract"} {
             set reason "$violations violations"
         }
 
-        # Unwire them and route them in a new session, at most three in all
-        if {[dict size $blocked] && $attempt < 3} {
+        # Unwire them and route them in a new session, four at most
+        if {[dict size $blocked] && $attempt < $attempts} {
             dict for {name net} $blocked {
                 if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
             }
@@ -367,8 +398,6 @@ if {$step eq "extract"} {
             close $handle
             save_stage 5_3_eco_retry
             puts "eco: $reason, [dict size $blocked] nets to route again in attempt [expr {$attempt + 1}]"
-            set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
-            exec openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
             exit
         }
         if {$failed} { error "eco: detailed_route failed with $message" }

@@ -29,8 +29,8 @@ $(eval $(call stage,5_3_eco_extract,5_2_route.spef,ECO_STEP=extract $(PINNED) fl
     $(LEVEL_DIR)/5_2_route.odb $(ECO_INPUTS)))
 $(eval $(call stage,5_3_eco_repair,5_3_eco_repair.odb,ECO_STEP=repair $(PINNED) flow/eco.tcl,\
     $(LEVEL_DIR)/5_2_route.odb $(LEVEL_DIR)/5_2_route.spef $(ECO_INPUTS)))
-$(eval $(call stage,5_3_eco,5_3_eco.odb,ECO_STEP=route $(PINNED) flow/eco.tcl,\
-    $(LEVEL_DIR)/5_3_eco_repair.odb $(ECO_INPUTS)))
+$(eval $(call stage,5_3_eco,5_3_eco.odb,flow/eco_route.sh $(PINNED),\
+    $(LEVEL_DIR)/5_3_eco_repair.odb flow/eco_route.sh $(ECO_INPUTS)))
 $(eval $(call stage,6_final,6_final.odb,ROUTED=$(ROUTED) $(PINNED) flow/route_final.tcl,\
     $(LEVEL_DIR)/$(ROUTED).odb flow/route_final.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON),\
     ROUTED=$(ROUTED)))

@@ -236,3 +236,15 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 11,784 of its own
      - 1,392
      - 78.2% of the core, copies included
+   * - r18
+     - cr_top
+     - 2a883d4, r15's copy, spaced clock nets, refitted RC, ECO keeping the router's patches
+     - SIGNOFF FAIL: 1 slew pin, 12 corner-spacing markers after the ECO
+     - +42.6 (SS, sign-off)
+     - 0
+     - +19.8 (FF, sign-off)
+     - 0
+     - 0 (router); 12 Corner_Spacing (sign-off's rule check and deck)
+     - 10,840 of its own
+     - 1,312
+     - 78.1% of the core, copies included
