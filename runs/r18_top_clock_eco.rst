@@ -135,3 +135,25 @@ hold +14.6 ps (func FF), and the skew bound missed at SS in both modes::
 Stage margins were read from the stage metrics by hand (placement 63.5, tree 34.6, global
 route 25.4 ps against 41.9 ps routed by the flow's extraction); the script was not run on
 r18, because its tree report was still r17's when the ECO's next round started.
+
+r19: the ECO again on r18's route
+---------------------------------
+
+The ECO stage of commit 62ce23f ran again on r18's routed top (the stages before it were
+unchanged), with 14 threads::
+
+    eco: eco_slew_1 halfway from wire8341 to place7433/A
+    ...
+    eco: eco_slew_6 halfway from place6566 to place6565/A
+    eco: repaired, setup SS 43.8 ps, setup FF 230.1 ps, hold SS 45.9 ps, hold FF 20.0 ps, 0 slew and 0 capacitance violations
+    eco: 93 added, 0 resized, 0 removed and 0 moved cells
+    eco: 7 violations, 2 nets to route again in attempt 2
+    eco: 0 router violations, 0 antenna nets, 0 open nets, 37 s on 14 threads
+    eco: after, setup SS 41.9 ps, setup FF 228.9 ps, hold SS 46.3 ps, hold FF 19.8 ps, 0 slew and 0 capacitance violations
+
+``signoff run signoff/cr_top.toml --only electrical,slack --out build/signoff_r19``: every
+slew, capacitance and fanout item passes, and the electrical group failed only on its
+pending row, which is removed. Slack passes 30 of 30 items (+42.6 ps setup, +19.8 ps hold).
+``scripts/clock_slew.sh cr_top`` passes at every corner and mode, and
+``scripts/stage_margins.py cr_top`` gives the differences above (-23.4, -22.3, -16.5 ps),
+since the routed WNS did not move.

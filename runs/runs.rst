@@ -248,3 +248,15 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 10,840 of its own
      - 1,312
      - 78.1% of the core, copies included
+   * - r19
+     - cr_top
+     - 62ce23f, the ECO again on r18's route, slew buffers
+     - ECO and GDS; sign-off's slack and electrical groups pass
+     - +42.6 (SS, sign-off)
+     - 0
+     - +19.8 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 10,846 of its own
+     - 1,313
+     - 78.1% of the core, copies included
