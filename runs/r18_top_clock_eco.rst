@@ -157,3 +157,9 @@ pending row, which is removed. Slack passes 30 of 30 items (+42.6 ps setup, +19.
 ``scripts/clock_slew.sh cr_top`` passes at every corner and mode, and
 ``scripts/stage_margins.py cr_top`` gives the differences above (-23.4, -22.3, -16.5 ps),
 since the routed WNS did not move.
+
+The other own checks on r19: ``scripts/flat_timing.sh`` gives the same figures as on r18
+(skew -32.8 ps at SS, FAIL; worst setup +21.2 ps, worst hold +14.6 ps),
+``scripts/correlation.tcl`` finds 16.5% of 1,728 nets within 10% and a capacitance ratio of
+1.013 on the refitted set (r17: 18.5% and 1.027), ``scripts/slvt_share.sh`` 0.43% SLVT, and
+``scripts/scan_shift.sh cr_top`` flushes all 9 chains.
