@@ -163,3 +163,16 @@ The other own checks on r19: ``scripts/flat_timing.sh`` gives the same figures a
 ``scripts/correlation.tcl`` finds 16.5% of 1,728 nets within 10% and a capacitance ratio of
 1.013 on the refitted set (r17: 18.5% and 1.027), ``scripts/slvt_share.sh`` 0.43% SLVT, and
 ``scripts/scan_shift.sh cr_top`` flushes all 9 chains.
+
+``taskset -c 0-9 signoff run signoff/cr_top.toml -j 10 --record`` on r19::
+
+    OPEN  routing      5 of 7 items passed, 1560 s
+            fail rules/Corner_Spacing/M2: 1 ... _2001_ and net10012 at 494.125 84.609 um
+            fail rules/Corner_Spacing/M3: 13 ... _0020_ and net8762 at 491.643 86.339 um, ...
+    OPEN  drc          3 of 5 items passed, 3241 s
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 11 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    SIGNOFF OPEN cr_top (not signed off): 27 passed; open: routing, drc
+
+Every other group passes, electrical and slack among them. The corner-spacing markers are
+the one cause left between the top and SIGNOFF PASS.

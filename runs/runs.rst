@@ -251,12 +251,12 @@ area without SRAMs and taps. The record of each run is beside this file.
    * - r19
      - cr_top
      - 62ce23f, the ECO again on r18's route, slew buffers
-     - ECO and GDS; sign-off's slack and electrical groups pass
+     - SIGNOFF OPEN: 14 and 12 corner-spacing markers (routing check, deck) after the ECO
      - +42.6 (SS, sign-off)
      - 0
      - +19.8 (FF, sign-off)
      - 0
-     - 0 (router)
+     - 0 (router); 14 Corner_Spacing (sign-off's rule check), 12 in the deck
      - 10,846 of its own
      - 1,313
      - 78.1% of the core, copies included

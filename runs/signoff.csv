@@ -17,7 +17,7 @@ cr_slice,wire_length_um,174467
 cr_top,bench_cycles,1400
 cr_top,bench_loop_delay_cycles,13
 cr_top,bench_symbols_per_cycle,64
-cr_top,cell_area_um2,1311.51
+cr_top,cell_area_um2,1313.09
 cr_top,core_area_um2,151552
 cr_top,die_area_um2,152172
 cr_top,excepted_endpoints,276
@@ -29,4 +29,4 @@ cr_top,power_mw,398.102
 cr_top,setup_slack_ns,0.042563
 cr_top,synth_cells,4469
 cr_top,timed_endpoints,8920
-cr_top,wire_length_um,266836
+cr_top,wire_length_um,266832
