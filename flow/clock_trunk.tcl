@@ -166,14 +166,26 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 if {![llength $register_roots]} { error "cts: no register tree on [$clock_net getName]" }
-set register_window 15.0
+#
+# The block pins are timed with the RC of the clock nets at double spacing,
+# since every net from the root to them is one. On the plain clock figures
+# r19's estimate put them at 289 ps, and its extraction at 251 to 261 ps,
+# which left the copies' registers 33 ps ahead of the top's in flat timing.
+# The register tree keeps the plain figures, which its extraction matched
+# within 2 ps. A window of 10 ps holds the mean within half a buffer of 16 to
+# 17 ps.
+set register_window 10.0
 set register_feed $clock_net
 set trunk_feed $clock_net
+lassign $::tech_spaced_clock_rc spaced_resistance spaced_capacitance
 for {set pass 1} {$pass <= 40} {incr pass} {
+    set_wire_rc -clock -resistance $spaced_resistance -capacitance $spaced_capacitance
+    estimate_parasitics -placement
+    set block_pins [expr {[tcl::mathop::+ {*}[lmap iterm $block_clock_pins { pin_arrival $iterm }]] / [llength $block_clock_pins]}]
+    source $::env(TECH_DIR)/rc_$level.tcl
     estimate_parasitics -placement
     set register_arrivals [lmap pin $register_clocks { get_property $pin arrival_max_rise }]
     set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-    set block_pins [expr {[tcl::mathop::+ {*}[lmap iterm $block_clock_pins { pin_arrival $iterm }]] / [llength $block_clock_pins]}]
     set block_registers [expr {$block_pins + $insertion}]
     puts [format "cts: block balance pass %d, registers' mean %.0f ps, blocks' registers %.0f ps (pins %.0f + latency %.0f)" \
         $pass $register_mean $block_registers $block_pins $insertion]

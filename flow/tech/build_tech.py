@@ -43,15 +43,25 @@ RC_FACTORS = {
     },
 }
 
+# Clock nets that the top routes at double spacing (the trunk, its balance
+# chain and the long slew repeater nets), as factors on the platform's M5.
+# Fitted on r19's extraction of its 181 such nets over their routed length
+# (6,704 um, mostly on M6 and M7): 16.1 ohm/um and 0.118 fF/um. With them the
+# estimate of the copies' clock pins at SS came within 2 ps of the extracted
+# mean, where the plain clock figures read 32 ps late.
+SPACED_CLOCK_FACTORS = {
+    "cr_top": (0.832, 0.689),
+}
+
 # Setup margins in ps: the slack that each stage's estimate loses by the
 # routed and extracted level, measured on the last rebuild of that level.
 # The copy gained from every stage in r13 (-10.8, 1.5 and 7.8 ps at
 # placement, tree and global route against 14.3 ps routed), so its margins
-# are negative. The top's stay at the first guess until its rebuild r14 is
-# measured.
+# are negative. The top's are r19's: 63.5, 34.6 and 25.4 ps at placement,
+# tree and global route against 41.9 ps routed and extracted.
 SETUP_MARGIN = {
     "cr_slice": {"place": -25, "cts": -15, "grt": -5},
-    "cr_top": {"place": 45, "cts": 15, "grt": 0},
+    "cr_top": {"place": 22, "cts": -7, "grt": -16},
 }
 
 # Setup slack that the routed level must keep for sign-off, over the loss.
@@ -233,6 +243,11 @@ def main():
         clock_res, clock_cap = factors.get("M5", (1.0, 1.0))
         rc.append("set_wire_rc -clock -resistance {:.6e} -capacitance {:.6e}".format(
             layers["M5"][0] * clock_res, layers["M5"][1] * clock_cap))
+        if level in SPACED_CLOCK_FACTORS:
+            spaced_res, spaced_cap = SPACED_CLOCK_FACTORS[level]
+            rc.append("# Clock nets at double spacing, for the trunk's balance")
+            rc.append("set ::tech_spaced_clock_rc {{{:.6e} {:.6e}}}".format(
+                layers["M5"][0] * spaced_res, layers["M5"][1] * spaced_cap))
         with open(os.path.join(args.out, f"rc_{level}.tcl"), "w") as handle:
             handle.write("\n".join(rc) + "\n")
 
