@@ -157,7 +157,7 @@ foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal]} continue
 
     # Leave the far registers' branch undelayed: its wire alone brings them
-    # near the others' mean
+    # near the others' mean, and it sets the earliest that mean can be
     if {[[$iterm getInst] getName] eq "clkbuf_far_root"} continue
     if {[string match clkbuf_trunk_* [[$iterm getInst] getName]]} {
         lappend trunk_roots $iterm
@@ -174,7 +174,18 @@ if {![llength $register_roots]} { error "cts: no register tree on [$clock_net ge
 # The register tree keeps the plain figures, which its extraction matched
 # within 2 ps. A window of 10 ps holds the mean within half a buffer of 16 to
 # 17 ps.
+#
+# Both means are also brought to the middle of the far registers' spread,
+# which are the export's port registers in the west margin and are timed on
+# the same spaced figures. In r20 the means met at 505 ps, and the far branch
+# reached its registers at 505 to 571 ps, 66 ps past the mean at SS against
+# the 50 ps of sign-off's port-register check.
 set register_window 10.0
+set far_clocks [lmap pin $register_clocks {
+    if {[lsearch -exact $far_clock_pins [sta::sta_to_db_pin $pin]] < 0} continue
+    set pin
+}]
+puts "cts: [llength $far_clocks] far registers in the balance"
 set register_feed $clock_net
 set trunk_feed $clock_net
 lassign $::tech_spaced_clock_rc spaced_resistance spaced_capacitance
@@ -182,17 +193,23 @@ for {set pass 1} {$pass <= 40} {incr pass} {
     set_wire_rc -clock -resistance $spaced_resistance -capacitance $spaced_capacitance
     estimate_parasitics -placement
     set block_pins [expr {[tcl::mathop::+ {*}[lmap iterm $block_clock_pins { pin_arrival $iterm }]] / [llength $block_clock_pins]}]
+    set far_middle 0.0
+    if {[llength $far_clocks]} {
+        set far_arrivals [lmap pin $far_clocks { get_property $pin arrival_max_rise }]
+        set far_middle [expr {([tcl::mathfunc::min {*}$far_arrivals] + [tcl::mathfunc::max {*}$far_arrivals]) / 2}]
+    }
     source $::env(TECH_DIR)/rc_$level.tcl
     estimate_parasitics -placement
     set register_arrivals [lmap pin $register_clocks { get_property $pin arrival_max_rise }]
     set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
     set block_registers [expr {$block_pins + $insertion}]
-    puts [format "cts: block balance pass %d, registers' mean %.0f ps, blocks' registers %.0f ps (pins %.0f + latency %.0f)" \
-        $pass $register_mean $block_registers $block_pins $insertion]
-    if {$register_mean < $block_registers - $register_window} {
+    set goal [expr {max($block_registers, $far_middle)}]
+    puts [format "cts: block balance pass %d, registers' mean %.0f ps, blocks' registers %.0f ps (pins %.0f + latency %.0f), far registers' middle %.0f ps" \
+        $pass $register_mean $block_registers $block_pins $insertion $far_middle]
+    if {$register_mean < $goal - $register_window} {
         set register_feed [insert_clock_buffer $delay_buffer "clkbuf_register_delay_$pass" \
             $register_feed $register_roots $root_x $root_y]
-    } elseif {$register_mean > $block_registers + $register_window} {
+    } elseif {$block_registers < $goal - $register_window || $register_mean > $block_registers + $register_window} {
         set trunk_feed [insert_clock_buffer $trunk_buffer "clkbuf_trunk_delay_$pass" \
             $trunk_feed $trunk_roots $root_x $root_y]
     } else {

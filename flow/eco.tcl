@@ -238,7 +238,10 @@ if {$step eq "extract"} {
     } else {
         puts "eco: setup repair left out"
     }
-    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    # Keep the setup margin through hold repair. In r20 a hold buffer for
+    # margin at the eq_valid port, on the branch shared with the link across
+    # the row, took that link from 36 to 5 ps.
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 
     # Buffer each load pin within 40 ps of the 320 ps slew limit halfway
     # from its driver. In r18 place8076/A stayed at 363 ps at SS, at the end

@@ -66,8 +66,12 @@ SETUP_MARGIN = {
 
 # Setup slack that the routed level must keep for sign-off, over the loss.
 # Each repair step works to its stage's margin plus this guard, so that the
-# routed level lands about 15 ps above zero.
-SETUP_GUARD = 15
+# routed level lands about 15 ps above zero. The top's guard also covers
+# flat timing, which in r20 timed eq_valid into u_slice0 48 ps slower than
+# the top's own view with the copy's abstract (-12 ps flat without the ECO's
+# hold buffer, +36 ps in the top's view). With a guard of 15 ps the tree's
+# repair worked to 8 ps and left that link 5.0 ps at the top.
+SETUP_GUARD = {"cr_slice": 15, "cr_top": 40}
 
 # Hold margins in ps. The copy lost 2 to 4 ps of fast-corner hold from the
 # tree and global route to extraction in r13 (22.8 and 20.5 ps repaired,
@@ -254,7 +258,7 @@ def main():
         # Repair margins of the level
         margins = [f"# Setup margins, repair targets and hold margins of {level} in ps, written by flow/tech/build_tech.py"]
         margins += [f"set tech_setup_margin({stage}) {value}" for stage, value in SETUP_MARGIN[level].items()]
-        margins += [f"set tech_setup_target({stage}) {value + SETUP_GUARD}"
+        margins += [f"set tech_setup_target({stage}) {value + SETUP_GUARD[level]}"
                     for stage, value in SETUP_MARGIN[level].items()]
         margins += [f"set tech_hold_margin({stage}) {value}" for stage, value in HOLD_MARGIN[level].items()]
         with open(os.path.join(args.out, f"margins_{level}.tcl"), "w") as handle:
