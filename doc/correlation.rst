@@ -114,6 +114,12 @@ stops when a setting would add a cell or a layer to the platform's choice.
      - the platform's ``set_layer_rc`` figures times the factors fitted on the level's own
        routed extraction
      - below
+   * - clock wire RC
+     - the M5 figures of the level's set; at the top, the trunk's balance times the spaced
+       clock nets with 0.832 and 0.689 times the platform's M5 (16.1 ohm/um, 0.118 fF/um)
+     - the spaced factors are fitted on r19's extraction of its 181 clock nets at double
+       spacing over their routed length; the copy pins then read 254.6 to 257.2 ps estimated
+       against 251.4 to 260.8 ps extracted, where the M5 figures read 286.1 to 289.6 ps
    * - cut resistance
      - the platform's figure for each cut times the fitted factor
      - below
@@ -262,8 +268,11 @@ of the margin plus a guard of 15 ps, so that the routed level keeps about 15 ps 
 
 On the copy the estimate was pessimistic at every stage in r13 (-10.8, 1.5 and 7.8 ps at
 placement, tree and global route against 14.3 ps routed), so its margins are -25, -15 and
--5 ps. The top's margins stay at their first values (45, 15 and 0 ps, targets of 60, 30 and
-15 ps) until a rebuild is measured.
+-5 ps. The top's margins are the losses measured on r19 (+63.5, +34.6 and +25.4 ps against
++41.9 ps routed), 22, -7 and -16 ps. The top's guard is 40 ps, not 15, so its targets are
+62, 33 and 24 ps. Flat timing reads the ``eq_valid`` link into ``u_slice0`` about 48 ps
+slower than the top's own view with the copy's abstract (r20), and with a guard of 15 ps the
+tree's repair left that link at 5.0 ps in the top's view and -43.3 ps flat.
 
 .. list-table:: Stage margins of the release runs
    :header-rows: 1

@@ -116,7 +116,12 @@ r17). Twice the width as well broke the rectangle-only rule of M4 and M5 at ever
 Last, the register tree is delayed at its root, one BUFx12f a pass, until the mean clock
 arrival at the top's registers meets the copies' registers, which sit one mean register
 latency behind the copy pins. That latency is measured on the copy's own extraction at each
-corner and written with its timing views (``abstract/cr_slice_SS.latency``). The port
+corner and written with its timing views (``abstract/cr_slice_SS.latency``). The copy pins
+are timed with the RC of the spaced clock nets (16.1 ohm/um and 0.118 fF/um, fitted on their
+extraction), and the register tree with the M5 figures, because each matched its own
+extraction within a few ps. Both means are also taken at least to the middle of the far
+branch's spread, whose registers are the export's port registers and must lie within 50 ps
+of the mean, so the trunk is delayed as well where the far branch is the latest. The port
 budgets of both levels count from the same mean. Flat timing across both levels judges the
 skew between the copies and the central column at every corner and mode, because every
 ``est_`` and ``cor_`` link starts in one and ends in the other.

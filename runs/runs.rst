@@ -260,3 +260,16 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 10,846 of its own
      - 1,313
      - 78.1% of the core, copies included
+   * - r20
+     - cr_top
+     - dd05518 and 49e6c28, trunk balanced on the spaced clock RC, measured margins, checked
+       ECO route
+     - SIGNOFF FAIL: port-register skew 66 ps (clocks); routing and deck clean
+     - +5.2 (SS, sign-off); flat -43.3
+     - 0
+     - +19.75 (FF, sign-off)
+     - 0
+     - 0 (router, ECO check, sign-off's rule check and deck)
+     - 12,431 with its buffers
+     - 1,431
+     - 78.2% of the core, copies included

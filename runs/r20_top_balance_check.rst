@@ -1,0 +1,131 @@
+r20: the top balanced on its spaced clock nets, with a checked ECO route
+=======================================================================
+
+r19 left two causes open at the top: 14 corner-spacing markers between nets that the ECO
+routed and nets that it held, and flat timing with the copies' registers 32.8 ps ahead of
+the top's at SS. r20 is the top built again from its floorplan on the copy of r15, with
+the flow of commits dd05518 and 49e6c28.
+
+Trunk estimate
+--------------
+
+The 181 clock nets at double spacing of r19 (the trunk, the balance chain and the long
+slew repeater nets, 6,704 um, mostly on M6 and M7) extract at 16.1 ohm/um and 0.118 fF/um.
+The tree estimated them with the M5 figures of the top's set, 19.5 ohm/um and 0.153 fF/um.
+Estimated again on r19's placed tree, the copies' clock pins read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - copy pins at SS
+     - top's registers, median
+   * - plain clock RC (as balanced)
+     - 286.1 to 289.6 ps
+     - 541.1 ps
+   * - spaced clock RC
+     - 254.6 to 257.2 ps
+     - 523.9 ps
+   * - r19's extraction
+     - 251.4 to 260.8 ps
+     - 539.5 ps
+
+The balance now times the copy pins on the spaced figures and the register tree on the plain
+ones, and stops within 10 ps. The technology set-up writes the spaced figures as factors on
+the platform's M5 (0.832 and 0.689). The top's setup margins are r19's measured losses (22,
+-7 and -16 ps).
+
+ECO check
+---------
+
+The route of the ECO now alternates with a check in a new session: ``drt::check_drc`` over
+merged boxes around every net that the ECO routed. The nets of every marker found so far are
+unwired and routed again in the next attempt (the ECO nets, their short neighbours without a
+non-default rule, and every net of a pair that was found twice). On r19's own ECO result
+the check found the 14 markers of r19's sign-off run among the pairs with an ECO net. Run
+again on r19's route, the ECO's check loop went from 12 markers to 5, 5, 4, 4, 4 and 0, and
+ended clean in its eighth attempt. The rule for what to route again changed during that test:
+the first four checks sent back only each marker's own nets, and the last two every pair
+found so far, which is the rule that the flow keeps. Each route attempt now stops after eight passes, since
+r19's first attempt spent 12 of its 15 minutes at 5 to 7 violations.
+
+Build
+-----
+
+``make route`` and ``make gds`` with ``STAGE_CPUS=0-9 STAGE_THREADS=10``::
+
+    cts: block balance pass 18, registers' mean 507 ps, blocks' registers 507 ps (pins 257 + latency 250)
+    grt: repaired, setup SS 27.9 ps, hold SS 39.4 ps, hold FF 13.7 ps
+    drt: 0 violations, 0 antenna nets, 0 open nets, 3774 s on 10 threads
+    eco: before, setup SS 46.4 ps, setup FF 243.8 ps, hold SS 42.4 ps, hold FF 11.6 ps, 19 slew and 0 capacitance violations
+    eco: repaired, setup SS 18.9 ps, setup FF 231.4 ps, hold SS 46.5 ps, hold FF 20.0 ps, 0 slew and 0 capacitance violations
+    eco: check of 10 areas around 334 ECO nets, 16 markers
+    eco: check of 10 areas around 347 ECO nets, 8 markers
+    eco: check of 7 areas around 354 ECO nets, 7 markers
+    eco: check of 7 areas around 361 ECO nets, 2 markers
+    eco: check of 7 areas around 361 ECO nets, 0 markers
+    eco: 0 check markers, 0 antenna nets, 0 open nets, 1004 s of routing on 10 threads
+    eco: after, setup SS 5.0 ps, setup FF 220.3 ps, hold SS 46.6 ps, hold FF 19.6 ps, 0 slew and 0 capacitance violations
+
+Sign-off and own checks
+-----------------------
+
+``taskset -c 0-9 signoff run signoff/cr_top.toml -j 10 --record``::
+
+    FAIL  clocks       13 of 16 items passed, 625 s
+            fail port_skew/func/SS/clk: 0.066014 ns (at most 0.05), fexp_freq[13]$_DFF_P_/CLK at 0.5354, mean 0.4694; 4 of 18 port registers over
+    FAIL  routing      6 of 7 items passed, 1122 s
+            fail pending/*: nothing fails under the pending row cr_top:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 2997 s
+            fail pending/*: nothing fails under the pending row cr_top:drc: remove the row
+    SIGNOFF FAIL cr_top (not signed off): 26 passed; failed: routing, drc, clocks
+
+Neither the routing rule check nor the deck has a marker left, so the ECO's check closes the
+cause of r19's corner-spacing markers, and both pending rows are removed. Slack (+5.2 ps
+setup, +19.75 ps hold), electrical, LVS and the drop pass. The clocks group fails
+on the export's port registers: the far branch reaches them at 505 to 571 ps (the flow's
+extraction at SS), the same as in r19, but the means now meet at 505 ps where r19's top
+registers sat at 537 ps.
+
+``scripts/flat_timing.sh`` brings the copies within 0.9 to 8.8 ps of the top at SS (r19:
+-23.4 to -32.8 ps), so the skew bound passes, but setup fails at SS::
+
+    flat_timing: func SS setup -43.3 ps (TNS -69.1), hold +32.1 ps (TNS 0.0), ... copies' clk mean 505.7-513.5 ps against top 504.7 ps, skew +8.8 ps (u_slice3) against 30 ps: FAIL
+
+The path is ``eq_valid`` into ``u_slice0``'s valid register. The ECO put a hold buffer for
+margin on the ``eq_valid`` port (``hold11583``, 31 ps at SS), on the branch shared with this
+link, to give ``u_nco.word_valid`` 20 ps of hold at FF where it had 11.6 ps. The link kept
+5.0 ps in the top's own view, and flat timing reads it 48 ps slower than that view with the
+copy's abstract. The tree's repair worked to a target of 8 ps, the measured margin plus the
+15 ps guard, where r19's worked to 30 ps.
+
+``scripts/stage_margins.py cr_top`` misses at placement (+25.8 ps) and global route
+(+38.9 ps) and passes at the tree (+12.2 ps): WNS 52.8, 10.2 and 27.9 ps less margins of 22,
+-7 and -16 ps against 5.0 ps routed, which the ECO's hold buffer set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r19
+     - r20
+   * - routing rule markers (sign-off)
+     - 14 Corner_Spacing
+     - 0
+   * - copies' registers against the top's, SS
+     - -23.4 to -32.8 ps
+     - +0.9 to +8.8 ps
+   * - port registers against the mean, SS
+     - within 50 ps
+     - 66 ps (fexp_freq[13])
+   * - setup at SS, top (flow), flat
+     - +41.9 ps, +21.2 ps
+     - +5.0 ps, -43.3 ps
+
+What followed
+-------------
+
+Commit 22a6e0f takes both means to at least the middle of the far registers' spread, timed on
+the spaced figures (501 to 570 ps on r20's tree against 505 to 571 ps extracted), keeps the
+ECO's setup margin through hold repair, and gives the top a setup guard of 40 ps, which
+brings the repair targets to 62, 33 and 24 ps.
