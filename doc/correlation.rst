@@ -305,32 +305,38 @@ tree's repair left that link at 5.0 ps in the top's view and -43.3 ps flat.
      - +1.7
      - +21.2
      - -19.5
-   * - ``cr_top``, r17
+   * - ``cr_top``, r21
      - placement
-     - +63.3
-     - 45
-     - +18.3
-     - +100.5
-     - -82.2
+     - +63.5
+     - 22
+     - +41.5
+     - +74.3
+     - -32.8
    * - 
      - clock tree
-     - +33.9
-     - 15
-     - +18.9
-     - +100.5
-     - -81.6
+     - +37.5
+     - -7
+     - +44.5
+     - +74.3
+     - -29.8
    * - 
      - global route
-     - +6.4
-     - 0
-     - +6.4
-     - +100.5
-     - -94.1
+     - +46.3
+     - -16
+     - +62.3
+     - +74.3
+     - -12.0
 
 The copy meets the target at every stage, with 0.5 ps to spare after global route. The top
-misses it at every stage, on its second routed run. One path limits the top at every stage,
-``eq_valid`` across the row to ``u_slice7/in_valid``, and its estimate after global route
-reads 1,261.7 ps against 1,188.0 ps extracted. The top's factors were fitted on r09, where
+of r21 meets it at global route and misses it at placement and the tree. Each stage's WNS
+sits near its repair target (62, 33 and 24 ps), so a prediction moves with the target, while
+the routed slack came out at 106.7 ps before the ECO and 74.3 ps after it. With a guard of
+15 ps (r20) the differences were +25.8, +12.2 and +38.9 ps against 5.0 ps routed, after a
+hold buffer of the ECO on the ``eq_valid`` link.
+
+The top's second routed run, r17, missed the target at every stage (-82.2, -81.6 and
+-94.1 ps). One path limited it at every stage, ``eq_valid`` across the row to ``u_slice7/in_valid``, and its estimate after global route
+read 1,261.7 ps against 1,188.0 ps extracted. The top's factors were fitted on r09, where
 few nets used M7 and its capacitance factor came out at 1.61; on r17 the fit gives 1.09.
 
 The top's rebuild r18 took its factors from r17 (above) and kept the margins of 45, 15 and
@@ -339,9 +345,8 @@ the tree +34.6 ps and global route +25.4 ps against +41.9 ps routed by the flow'
 extraction, so the differences are -23.4, -22.3 and -16.5 ps. Global route now meets the
 target, and placement and the tree miss it by about 3 ps. Much of r17's gap came from the
 clock: the trunk to the copies was estimated 20 to 48 ps early against its extraction, and
-its spaced rule in r18 removed most of that. The margins measured on r18 would be about 22,
--7 and -16 ps. They have not been applied, because every margin also sets its stage's repair
-target and needs a rebuild to be judged.
+its spaced rule in r18 removed most of that. The margins measured on r18 and r19 (22, -7 and
+-16 ps) are the ones that r20 and r21 applied.
 
 Checks of the checks
 --------------------

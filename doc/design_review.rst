@@ -237,8 +237,11 @@ answers them.
        Flat timing reports the skew of each copy against the column at every corner and
        mode and fails over 30 ps. The trunk's long nets have a double-spacing rule, since
        their coupling made the copies 20 to 48 ps later extracted than estimated in r17.
+       The balance times the copy pins with the RC fitted on those spaced nets' extraction,
+       and brings both means to the middle of the far branch's port registers.
      - flat timing at SS, TT and FF in both modes: r17 +39.9 to +48.3 ps, r18 -32.8 ps at
-       SS and -14.9 ps at FF (open, ``signoff/pending``)
+       SS, r20 +0.9 to +8.8 ps at SS (its port registers and ``eq_valid`` link missed),
+       r21 -0.8 to +9.9 ps at every corner, flat timing passes in all six runs
    * - L3
      - ``eq_valid`` across the row (row T1) was met by shifting the copies' clock later by
        their port slack, which cost every link from a copy to the column the same amount.
@@ -273,7 +276,8 @@ answers them.
        the slew at every clock-tree pin at each corner and mode, and ``make signoff`` fails
        where one is over.
      - ``scripts/clock_slew.sh`` on both levels: passes on the copy (r15) and on the top
-       (r18, 45.4 ps at SS), where the balance chain now ends in BUFx12f
+       (r18, 45.4 ps at SS), where the balance chain now ends in BUFx12f; r21 has one pin
+       at 60.2 ps at SS on the far branch (open, ``signoff/pending``)
    * - L7
      - The ECO was not in the GDS chain, its detailed route started over on every net, and
        its setup repair crashed (signal 11).
@@ -287,9 +291,13 @@ answers them.
        crash, so the ECO keeps setup repair there. Extraction has a session of its own,
        because it drops the router's minimum-area patches from every wire that it reads,
        and the held wires carry their patches. A route with violations left sends the
-       nets that they name to a new session.
-     - the ECO stage of r17 (patches lost) and r18 (kept; 12 corner-spacing markers left,
-       open in ``signoff/pending``)
+       nets that they name to a new session. Because the router does not hold a new wire
+       to the corner-spacing rule against a held one, each clean route is checked in a new
+       session with the router's own checker around the ECO's nets, and the nets of every
+       marker are routed again until none is left.
+     - the ECO stage of r17 (patches lost), r18 (kept; 12 corner-spacing markers left) and
+       r20 and r21 (the check loop from 16 and 18 markers to 0; sign-off's routing check
+       and deck clean)
    * - L8
      - The copy's hold margin at FF was +4.7 ps (r08), no more than the 4 to 6 ps that flat
        timing takes from a copy's registers.

@@ -147,10 +147,10 @@ top's own registers, midway between their early and late arrival, on the extract
      - 373.3 ps (332.9 to 439.4)
 
 Note that the copies' registers, which take ``eq_data`` and drive ``dm_data``, are not
-clocked exactly with the top's own. In the flat timing of run r18, the copies' means were
-23.4 to 32.8 ps before the top's mean at SS, 13.3 to 21.4 ps at TT and 7.4 to 14.9 ps at FF,
-with ``u_slice6`` the earliest. Flat timing bounds this difference at 30 ps, and run r18
-exceeds it at SS only. The budgets and the timing views count from the top's own registers, as above.
+clocked exactly with the top's own. In the flat timing of run r21, the copies' means lie
+-0.8 to +6.8 ps from the top's mean at SS, +2.0 to +8.7 ps at TT and +3.7 to +9.9 ps at FF,
+with ``u_slice5`` the latest. Flat timing bounds this difference at 30 ps. The budgets and
+the timing views count from the top's own registers, as above.
 
 Resets
 ------

@@ -1,5 +1,5 @@
 r20: the top balanced on its spaced clock nets, with a checked ECO route
-=======================================================================
+========================================================================
 
 r19 left two causes open at the top: 14 corner-spacing markers between nets that the ECO
 routed and nets that it held, and flat timing with the copies' registers 32.8 ps ahead of
@@ -129,3 +129,100 @@ Commit 22a6e0f takes both means to at least the middle of the far registers' spr
 the spaced figures (501 to 570 ps on r20's tree against 505 to 571 ps extracted), keeps the
 ECO's setup margin through hold repair, and gives the top a setup guard of 40 ps, which
 brings the repair targets to 62, 33 and 24 ps.
+
+r21: the balance taken to the far branch, a larger setup guard at the top
+--------------------------------------------------------------------------
+
+The top was built again from its floorplan with the flow of commit 22a6e0f, on the copy of
+r15 (``make grt`` on 5 threads, then ``make gds`` with ``STAGE_CPUS=5-14 STAGE_THREADS=10``)::
+
+    cts: 17 far registers in the balance
+    cts: block balance pass 20, registers' mean 540 ps, blocks' registers 507 ps (pins 257 + latency 250), far registers' middle 539 ps
+    cts: block balance pass 21, registers' mean 527 ps, blocks' registers 527 ps (pins 277 + latency 250), far registers' middle 529 ps
+    grt: repaired, setup SS 46.3 ps, hold SS 32.1 ps, hold FF 7.4 ps
+    drt: 0 violations, 0 antenna nets, 0 open nets, 3282 s on 10 threads
+    eco: before, setup SS 106.7 ps, setup FF 264.5 ps, hold SS 24.1 ps, hold FF 7.4 ps, 30 slew and 0 capacitance violations
+    eco: repaired, setup SS 76.2 ps, setup FF 250.5 ps, hold SS 46.7 ps, hold FF 20.0 ps, 0 slew and 0 capacitance violations
+    eco: 112 added, 0 resized, 0 removed and 0 moved cells
+    eco: check of 6 areas around 317 ECO nets, 18 markers
+    eco: check of 6 areas around 327 ECO nets, 6 markers
+    eco: check of 6 areas around 331 ECO nets, 1 markers
+    eco: check of 6 areas around 332 ECO nets, 0 markers
+    eco: 0 check markers, 0 antenna nets, 0 open nets, 1024 s of routing on 10 threads
+    eco: after, setup SS 74.3 ps, setup FF 249.4 ps, hold SS 46.9 ps, hold FF 18.9 ps, 0 slew and 0 capacitance violations
+
+The trunk delay buffer of pass 21 took load off the root net, so the registers and the far
+branch moved 12 ps earlier with it, and both means met at 527 ps beside a far middle of 529 ps.
+The repair targets of 62, 33 and 24 ps left 63.5, 37.5 and 46.3 ps at placement, tree and
+global route, and the routed top came with 106.7 ps of setup before the ECO.
+
+``taskset -c 5-14 signoff run signoff/cr_top.toml -j 10 --record``::
+
+    PASS  slack        30 of 30 items passed, 526 s
+    PASS  clocks       16 of 16 items passed, 684 s
+    PASS  routing      6 of 6 items passed, 1147 s
+    PASS  drc          3 of 3 items passed, 2517 s
+    figures: ... setup_slack_ns=0.074923 hold_slack_ns=0.019139 ...
+    SIGNOFF PASS cr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Own checks on r21, each run on its routed top:
+
+* ``FLAT_JOBS=3 FLAT_THREADS=1 scripts/flat_timing.sh``: PASS in all six corner and mode
+  runs, worst setup +21.2 ps (func SS, a reset crossing), worst hold +16.9 ps (func FF). The
+  copies' means lie -0.8 to +6.8 ps from the top's at SS, +2.0 to +8.7 ps at TT and +3.7 to
+  +9.9 ps at FF::
+
+      flat_timing: PASS, 6 of 6 runs without negative slack and within the skew bound; worst setup +21.2 ps (func SS), worst hold +16.9 ps (func FF)
+
+* ``scripts/clock_slew.sh cr_top``: FAIL at SS in both modes on one of 1,607 clock-tree
+  pins, ``clkbuf_slew_159/A`` at 60.2 ps against 60 ps (55.8 ps at TT, 54.0 ps at FF). The
+  pin ends ``clkbuf_slew_158_net``, a repeater net of the far branch with about 110 um of
+  routed wire::
+
+      clock_slew: cr_top failed: SS func: 1607 clock pins, worst 60.2 ps at clkbuf_slew_159/A (buffer) against 60 ps, 1 over: FAIL
+
+* ``scripts/scan_shift.sh cr_top``: 9 chains flushed, 0 mismatches.
+* ``scripts/slvt_share.sh``: 0.43% SLVT (1,881 of 439,462 logic cells, top and eight copies).
+* ``scripts/correlation.tcl`` (cr_top): 17.6% of 1,752 nets within 10%, capacitance ratio
+  1.017, FAIL on the delay share as before.
+* ``scripts/stage_margins.py cr_top``: -32.8, -29.8 and -12.0 ps, FAIL at placement and tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r19
+     - r20
+     - r21
+   * - routing rule markers, deck markers (sign-off)
+     - 14, 12
+     - 0, 0
+     - 0, 0
+   * - setup at SS, top (flow), flat
+     - +41.9 ps, +21.2 ps
+     - +5.0 ps, -43.3 ps
+     - +74.3 ps, +21.2 ps
+   * - copies' registers against the top's, SS
+     - -23.4 to -32.8 ps
+     - +0.9 to +8.8 ps
+     - -0.8 to +6.8 ps
+   * - port registers against the mean (sign-off's clocks group)
+     - pass
+     - 66 ps (fail)
+     - pass
+   * - worst clock-tree pin slew at SS (own check)
+     - 45.4 ps
+     - not run
+     - 60.2 ps (fail)
+
+The clock-tree pin is the one miss left against the block's targets, apart from the
+correlation delay share and the top's stage margins. Its fix is a repeater on
+``clkbuf_slew_158_net`` or a stronger driver, in the tree's slew pass or as an ECO on the
+routed top, followed by another sign-off run. It was not made in this run.
+
+A test of the checked ECO on r19's route (the repair and route of the ECO run again in a
+scratch folder, with the check rule changed during the run as described above) was judged by
+``signoff run signoff/cr_top.toml --record`` in a second checkout whose ``build/`` held that
+result and a link to the copy. Every group passed, routing and drc among them, except the
+``levels`` group, because that checkout held no sign-off run of the copy, and the lock was
+not compared there. That result is not used further.

@@ -273,3 +273,16 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 12,431 with its buffers
      - 1,431
      - 78.2% of the core, copies included
+   * - r21
+     - cr_top
+     - 22a6e0f, balance to the far port registers, top setup guard 40 ps, ECO hold repair
+       within the setup margin
+     - SIGNOFF PASS; own clock-tree slew check fails on one pin (60.2 ps at SS)
+     - +74.9 (SS, sign-off); flat +21.2
+     - 0
+     - +19.1 (FF, sign-off); flat +16.9
+     - 0
+     - 0 (router, ECO check, sign-off's rule check and deck)
+     - 12,373 with its buffers
+     - 1,432
+     - 78.2% of the core, copies included
