@@ -9,8 +9,11 @@ read its views. The ports and registers are described in the interface descripti
 sizes and the power plan in the floorplan description.
 
 The figures below were read from the views of the routed top of run r17 and the routed copy
-of run r15, unless another run is named. The copy of run r15 is signed off, the top of run r17
-is not yet (see the status in the project's overview). The figures of the release come from
+of run r15, unless another run is named. The clock arrivals and the port slack come from the
+views of the top of run r21, which ``make handoff HANDOFF_RUN=r21_top_r15_copy`` built and
+``make handoff-check`` read back at SS, TT and FF with no budget missed. The floorplan, pins
+and keep-outs of r21 are those of r17. Both levels pass the sign-off command, and the block
+is not yet signed off (see the status in the project's overview). The figures of the release come from
 the release run, whose ``make handoff`` and ``make handoff-check`` write them into the views
 and their tables.
 
@@ -127,7 +130,7 @@ Balance your clock tree so that your registers next to the block are clocked at 
 arrival below. The arrival is counted from the block's clock pin to the clock pins of the
 top's own registers, midway between their early and late arrival, on the extracted wires.
 
-.. list-table:: Clock arrival at the top's own registers, from the clock pin (views of run r17)
+.. list-table:: Clock arrival at the top's own registers, from the clock pin (views of run r21)
    :header-rows: 1
 
    * - clock
@@ -137,14 +140,14 @@ top's own registers, midway between their early and late arrival, on the extract
      - FF mean (range)
    * - ``clk``
      - 650
-     - 483.1 ps (466.1 to 489.9)
-     - 355.6 ps (348.5 to 378.9)
-     - 282.2 ps (275.7 to 316.7)
+     - 481.1 ps (453.2 to 529.4)
+     - 362.1 ps (350.7 to 409.1)
+     - 295.1 ps (288.1 to 339.3)
    * - ``ring_clk``
      - 145
-     - 582.6 ps (509.2 to 686.5)
-     - 449.2 ps (396.6 to 529.2)
-     - 373.3 ps (332.9 to 439.4)
+     - 625.1 ps (536.6 to 680.0)
+     - 479.5 ps (413.0 to 524.1)
+     - 396.0 ps (342.4 to 434.6)
 
 Note that the copies' registers, which take ``eq_data`` and drive ``dm_data``, are not
 clocked exactly with the top's own. In the flat timing of run r21, the copies' means lie
@@ -400,32 +403,32 @@ the group among those that the flat report lists (the worst of the whole block a
 across the copies' edge), and it counts the budgets from the mean of every register, the
 copies' included, so it reads lower than the others where the copies' later clock counts.
 
-.. list-table:: Port slack at SS in ps: views, routed top, flat (run r17)
+.. list-table:: Port slack at SS in ps: views, routed top, flat (run r21)
    :header-rows: 1
 
    * - ports
      - setup
      - hold
    * - ``eq_``
-     - 136.5, 114.2, 41.8
-     - 107.2, 75.1, not listed
+     - 107.0, 84.1, 37.8
+     - 80.7, 49.0, not listed
    * - ``dm_``
-     - 199.0, 224.6, 257.7
-     - 92.6, 107.2, 106.9
+     - 225.5, 257.1, 268.2
+     - 105.9, 119.0, 116.5
    * - ``fexp_``
-     - 237.2, 267.2, not listed
-     - 64.5, 80.3, not listed
+     - 174.7, 206.3, not listed
+     - 43.9, 63.8, not listed
    * - ``ring_in_``
-     - 5246.4, 5194.8, 5184.8
-     - 299.8, 253.6, not listed
+     - 5260.1, 5197.5, 5186.9
+     - 247.5, 197.6, not listed
    * - ``ring_out_``
-     - 5382.4, 5406.2, not listed
-     - 310.3, 318.4, not listed
+     - 5428.0, 5453.3, not listed
+     - 275.8, 286.2, not listed
 
-Across the three corners the views read from 30.0 ps below to 51.6 ps above the routed top.
-Where flat timing lists a port path, it reads 81.0 to 94.7 ps below the views for the setup of
-``eq_`` and 37.4 to 61.6 ps below them for the setup of ``ring_in_``, and 54.3 to 58.7 ps above
+Across the three corners the views read from 31.6 ps below to 62.6 ps above the routed top.
+Where flat timing lists a port path, it reads 49.0 to 69.2 ps below the views for the setup of
+``eq_`` and 43.4 to 73.2 ps below them for the setup of ``ring_in_``, and 31.3 to 42.7 ps above
 them for the setup of ``dm_``. The views and the routed top meet every budget at every corner.
-The smallest margin is the hold of ``eq_`` at FF, 8.7 ps on the routed top (at
-``u_slice3/in_data[45]``), 18.5 ps in the views and 27.6 ps in flat timing. No port path of
-this run touches the SRAM, so none of these figures is an estimate.
+The smallest margin is the hold of ``eq_`` at FF, 20.1 ps on the routed top, 39.1 ps in the
+views and 27.9 ps in flat timing. No port path of this run touches the SRAM, so none of these
+figures is an estimate.
