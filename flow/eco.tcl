@@ -144,6 +144,16 @@ proc crosses_edited {x1 y1 x2 y2} {
     return 0
 }
 
+# Whether a box overlaps a hardened block
+proc crosses_block {x1 y1 x2 y2} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} { return 1 }
+    }
+    return 0
+}
+
 # Hand the router every unchanged net as special wiring, so that it keeps
 # those wires and routes only the changed nets. A plain detailed_route on
 # the routed top starts over on every net. The held nets' own wires are
@@ -271,15 +281,83 @@ if {$step eq "extract"} {
             [um [expr {($driver_y + $load_y) / 2}]]]
         puts "eco: $name halfway from [[$driver getInst] getName] to $pin"
     }
+
+    # Move both buffers of a clock hop onto the row of its routed crossing
+    # where the load's slew at SS on the extracted wires is within 5 ps of
+    # the SDC's 60 ps clock-path limit. A hop over a copy crosses on the
+    # layers above the copy's obstructions, between buffers that the tree's
+    # slew pass put in the channels on either side at the row that it
+    # planned. In r21 the crossing of clkbuf_slew_158_net over u_slice1 found
+    # no free track at that row and took one 25 um north, with 52 um of M7 up
+    # and back: 160 um of wire for a 108 um hop, and 60.2 ps at
+    # clkbuf_slew_159/A, where the other hops over a copy read 31 to 39 ps.
+    # With both buffers on the crossing's row, the hop's own track, freed by
+    # the reroute, takes it straight. The clock nets are not repaired above,
+    # so their slews here are still those of the extraction.
+    set clock_slew_target 55.0
+    set clock_moves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || [$net getWire] eq "NULL"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || [llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        set slew [get_property [sta::find_pin [$load getName]] slew_max]
+        if {$slew <= $clock_slew_target} continue
+        set hop "[$net getName] ([format %.1f $slew] ps at [$load getName])"
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]
+            || ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            puts "eco: $hop left as it is: not a hop between two buffers"
+            continue
+        }
+        set longest 0
+        foreach shape [wire_shapes $net] {
+            lassign $shape kind object x y x1 y1 x2 y2
+            if {$kind ne "segment" || [$object getDirection] ne "HORIZONTAL" || $x2 - $x1 <= $longest} continue
+            set longest [expr {$x2 - $x1}]
+            set row_y [expr {($y1 + $y2) / 2}]
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$load getAvgXY] found load_x load_y
+        if {!$longest || max(abs($row_y - $driver_y), abs($row_y - $load_y)) < [dbu 2.0]} {
+            puts "eco: $hop left as it is: its crossing runs on its buffers' row"
+            continue
+        }
+        set moves {}
+        foreach iterm [list $driver $load] {
+            set inst [$iterm getInst]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            lassign [$inst getLocation] x y
+            set y [expr {$y + $row_y - $pin_y}]
+            set height [[$inst getMaster] getHeight]
+            set width [[$inst getMaster] getWidth]
+            if {[crosses_block $x $y [expr {$x + $width}] [expr {$y + $height}]]} break
+            lappend moves $inst $x $y
+        }
+        if {[llength $moves] != 6} {
+            puts "eco: $hop left as it is: the crossing's row lies on a copy at one end"
+            continue
+        }
+        foreach {inst x y} $moves {
+            $inst setLocation $x $y
+            lappend clock_moves [$inst getName]
+        }
+        puts [format "eco: %s, its buffers moved from %.2f and %.2f um to the crossing's row at %.2f um" $hop \
+            [um $driver_y] [um $load_y] [um $row_y]]
+    }
     puts "eco: repaired, [eco_figures]"
 
-    # Legalize only the new and resized cells: every other placed cell is
-    # locked in place meanwhile
+    # Legalize only the new, resized and moved cells: every other placed cell
+    # is locked in place meanwhile
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]
-            || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} continue
+            || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]
+            || $name in $clock_moves} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -365,7 +443,7 @@ if {$step eq "extract"} {
     record_metrics 5_3_eco_repair [dict create \
         setup_ss_ps [format %.1f [dict get $before setup_ss]] hold_ff_ps [format %.1f [dict get $before hold_ff]] \
         added $added resized $resized removed $removed moved $moved nets_to_route [dict size $changed] \
-        crossing_nets $crossing slew_buffers $slew_buffers]
+        crossing_nets $crossing slew_buffers $slew_buffers clock_buffers_moved [llength $clock_moves]]
 } elseif {$step eq "route"} {
     # Each attempt at the route is a session of its own (flow/eco_route.sh),
     # since the router stops with DRT-0053 when it runs a second time in a
