@@ -1,20 +1,37 @@
 # Clock tree and routing
 
-# Pin these stages to six cores, and give OpenROAD as many threads
-STAGE_CPUS ?= 9-14
-export STAGE_THREADS ?= 6
-PINNED := taskset -c $(STAGE_CPUS) $(OPENROAD)
+# Thread counts. The flow repeats exactly at a fixed thread count, so each
+# level's stages default to the counts of its signed-off run: the copy of
+# r15 on 8 threads, and the top of r22 on 5 up to global route and on 10
+# from detailed routing on. STAGE_THREADS on the command line sets every
+# stage to one count, and STAGE_CPUS the cores that the stages are pinned
+# to; by default as many cores as threads, counted down from core 14.
+ifeq ($(LEVEL),cr_top)
+EARLY_THREADS := 5
+LATE_THREADS := 10
+else
+EARLY_THREADS := 8
+LATE_THREADS := 8
+endif
+ifdef STAGE_THREADS
+EARLY_THREADS := $(STAGE_THREADS)
+LATE_THREADS := $(STAGE_THREADS)
+endif
+stage_cpus = $(if $(STAGE_CPUS),$(STAGE_CPUS),$(shell echo $$((15 - $(1))))-14)
+EARLY := STAGE_THREADS=$(EARLY_THREADS) taskset -c $(call stage_cpus,$(EARLY_THREADS)) $(OPENROAD)
+LATE_CPUS := taskset -c $(call stage_cpus,$(LATE_THREADS)) $(OPENROAD)
+PINNED := STAGE_THREADS=$(LATE_THREADS) $(LATE_CPUS)
 
 .PHONY: cts grt route final eco gds picture
 
 # Stages
-$(eval $(call stage,4_1_cts,4_1_cts.odb,$(PINNED) flow/cts.tcl,\
+$(eval $(call stage,4_1_cts,4_1_cts.odb,$(EARLY) flow/cts.tcl,\
     $(LEVEL_DIR)/3_place.odb flow/cts.tcl flow/clock_slew.tcl flow/corners.tcl $(if $(BLACKBOXES),flow/clock_trunk.tcl) $(COMMON)))
-$(eval $(call stage,4_2_repair,4_cts.odb,$(PINNED) flow/cts_repair.tcl,\
+$(eval $(call stage,4_2_repair,4_cts.odb,$(EARLY) flow/cts_repair.tcl,\
     $(LEVEL_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/corners.tcl $(COMMON)))
-$(eval $(call stage,4_3_report,reports/4_cts_timing.rpt,$(PINNED) flow/report_cts.tcl,\
+$(eval $(call stage,4_3_report,reports/4_cts_timing.rpt,$(EARLY) flow/report_cts.tcl,\
     $(LEVEL_DIR)/4_cts.odb flow/report_cts.tcl flow/corners.tcl $(COMMON)))
-$(eval $(call stage,5_1_grt,5_1_grt.odb,$(PINNED) flow/route_global.tcl,\
+$(eval $(call stage,5_1_grt,5_1_grt.odb,$(EARLY) flow/route_global.tcl,\
     $(LEVEL_DIR)/4_cts.odb flow/route_global.tcl flow/corners.tcl flow/heatmap_png.py $(COMMON)))
 $(eval $(call stage,5_2_route,5_2_route.odb,$(PINNED) flow/route_detail.tcl,\
     $(LEVEL_DIR)/5_1_grt.odb flow/route_detail.tcl flow/corners.tcl $(COMMON)))
@@ -29,7 +46,7 @@ $(eval $(call stage,5_3_eco_extract,5_2_route.spef,ECO_STEP=extract $(PINNED) fl
     $(LEVEL_DIR)/5_2_route.odb $(ECO_INPUTS)))
 $(eval $(call stage,5_3_eco_repair,5_3_eco_repair.odb,ECO_STEP=repair $(PINNED) flow/eco.tcl,\
     $(LEVEL_DIR)/5_2_route.odb $(LEVEL_DIR)/5_2_route.spef $(ECO_INPUTS)))
-$(eval $(call stage,5_3_eco,5_3_eco.odb,flow/eco_route.sh $(PINNED),\
+$(eval $(call stage,5_3_eco,5_3_eco.odb,STAGE_THREADS=$(LATE_THREADS) flow/eco_route.sh $(LATE_CPUS),\
     $(LEVEL_DIR)/5_3_eco_repair.odb flow/eco_route.sh $(ECO_INPUTS)))
 $(eval $(call stage,6_final,6_final.odb,ROUTED=$(ROUTED) $(PINNED) flow/route_final.tcl,\
     $(LEVEL_DIR)/$(ROUTED).odb flow/route_final.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON),\
@@ -49,7 +66,7 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gd
 GDS_LEFS += $(foreach block,$(BLACKBOXES),build/$(block)/abstract/$(block).lef)
 GDS_CELLS += $(foreach block,$(BLACKBOXES),build/$(block)/6_final.gds)
 GDS_EMPTY := fake.*
-STREAM := taskset -c $(STAGE_CPUS) klayout -zz -rd in_def=$(LEVEL_DIR)/$(FINAL_STAGE).def \
+STREAM := taskset -c $(call stage_cpus,$(LATE_THREADS)) klayout -zz -rd in_def=$(LEVEL_DIR)/$(FINAL_STAGE).def \
     -rd out_gds=$(LEVEL_DIR)/6_final.gds -rd top=$(LEVEL) -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
     -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -r flow/stream_gds.py
 $(eval $(call stage,6_gds,6_final.gds,$(STREAM),\
