@@ -209,11 +209,11 @@ Figures
      - 56.7%
      - 56.0%
      - 0.994
-   * - ``cr_top``, r17
-     - 1,748
-     - 18.5%
-     - 18.3%
-     - 1.027
+   * - ``cr_top``, r22
+     - 1,752
+     - 17.7%
+     - 17.6%
+     - 1.017
 
 .. list-table:: Delay within 10% on ``cr_slice``, by attempt
    :header-rows: 1
@@ -305,7 +305,7 @@ tree's repair left that link at 5.0 ps in the top's view and -43.3 ps flat.
      - +1.7
      - +21.2
      - -19.5
-   * - ``cr_top``, r21
+   * - ``cr_top``, r22
      - placement
      - +63.5
      - 22
@@ -328,7 +328,8 @@ tree's repair left that link at 5.0 ps in the top's view and -43.3 ps flat.
      - -12.0
 
 The copy meets the target at every stage, with 0.5 ps to spare after global route. The top
-of r21 meets it at global route and misses it at placement and the tree. Each stage's WNS
+of r22, whose stages up to routing are those of r21 and whose ECO gives the same routed
+slack, meets it at global route and misses it at placement and the tree. Each stage's WNS
 sits near its repair target (62, 33 and 24 ps), so a prediction moves with the target, while
 the routed slack came out at 106.7 ps before the ECO and 74.3 ps after it. With a guard of
 15 ps (r20) the differences were +25.8, +12.2 and +38.9 ps against 5.0 ps routed, after a

@@ -274,10 +274,14 @@ answers them.
      - Placement repair leaves every clock net alone. After the tree, every clock net over
        50 ps of estimated slew at SS is split and repeated. ``scripts/clock_slew.sh`` reads
        the slew at every clock-tree pin at each corner and mode, and ``make signoff`` fails
-       where one is over.
+       where one is over. A hop of the tree over a copy can only cross above the copy's
+       obstructions, and where its routed crossing left its buffers' row, the ECO moves
+       both buffers onto the crossing's row when the extracted slew at SS is within 5 ps
+       of the limit.
      - ``scripts/clock_slew.sh`` on both levels: passes on the copy (r15) and on the top
-       (r18, 45.4 ps at SS), where the balance chain now ends in BUFx12f; r21 has one pin
-       at 60.2 ps at SS on the far branch (open, ``signoff/pending``)
+       (r18, 45.4 ps at SS), where the balance chain now ends in BUFx12f; r21 had one pin
+       at 60.2 ps at SS, at the end of a hop over ``u_slice1`` routed 25 um off its row;
+       r22 passes at every corner and mode (worst 46.6 ps at SS, that pin 42.4 ps)
    * - L7
      - The ECO was not in the GDS chain, its detailed route started over on every net, and
        its setup repair crashed (signal 11).

@@ -108,7 +108,11 @@ The trunk splits the row into halves, quarters and single copies, with a repeate
 estimated load slew at SS is over 50 ps is split into groups of at most 20 um, each behind a
 buffer, with repeaters every 60 um, so that the tree meets the 60 ps clock-pin slew limit at
 SS with room for extraction. Clock buffers that the builder put over a copy are moved to its
-edge first. The trunk, the balance chain and the repeaters are routed at twice the default
+edge first, so a repeater hop over a copy runs 103 to 111 um, from the channel on one side to
+the channel on the other, and crosses on M6 above the copy's obstructions. Where the router
+finds no free M6 track at the buffers' row, the hop's route leaves the row; the ECO then
+moves both buffers onto the row of the routed crossing when the extracted load slew at SS is
+within 5 ps of the limit (run r22: one hop, 60.2 ps before and 42.4 ps after). The trunk, the balance chain and the repeaters are routed at twice the default
 spacing on M4 to M7. At the default spacing the trunk's coupling was four times its ground
 capacitance, and its extracted delay to the copies ran 20 to 48 ps past the estimate (run
 r17). Twice the width as well broke the rectangle-only rule of M4 and M5 at every via.

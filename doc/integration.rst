@@ -10,10 +10,10 @@ sizes and the power plan in the floorplan description.
 
 The figures below were read from the views of the routed top of run r17 and the routed copy
 of run r15, unless another run is named. The clock arrivals and the port slack come from the
-views of the top of run r21, which ``make handoff HANDOFF_RUN=r21_top_r15_copy`` built and
+views of the top of run r22, which ``make handoff HANDOFF_RUN=r22_top_r15_copy`` built and
 ``make handoff-check`` read back at SS, TT and FF with no budget missed. The floorplan, pins
-and keep-outs of r21 are those of r17. Both levels pass the sign-off command, and the block
-is not yet signed off (see the status in the project's overview). The figures of the release come from
+and keep-outs of r22 are those of r17. Both levels pass the sign-off command on these runs
+(see the status in the project's overview). The figures of the release come from
 the release run, whose ``make handoff`` and ``make handoff-check`` write them into the views
 and their tables.
 
@@ -130,7 +130,7 @@ Balance your clock tree so that your registers next to the block are clocked at 
 arrival below. The arrival is counted from the block's clock pin to the clock pins of the
 top's own registers, midway between their early and late arrival, on the extracted wires.
 
-.. list-table:: Clock arrival at the top's own registers, from the clock pin (views of run r21)
+.. list-table:: Clock arrival at the top's own registers, from the clock pin (views of run r22)
    :header-rows: 1
 
    * - clock
@@ -140,9 +140,9 @@ top's own registers, midway between their early and late arrival, on the extract
      - FF mean (range)
    * - ``clk``
      - 650
-     - 481.1 ps (453.2 to 529.4)
-     - 362.1 ps (350.7 to 409.1)
-     - 295.1 ps (288.1 to 339.3)
+     - 481.1 ps (453.3 to 529.5)
+     - 362.1 ps (350.7 to 409.0)
+     - 295.1 ps (288.1 to 338.7)
    * - ``ring_clk``
      - 145
      - 625.1 ps (536.6 to 680.0)
@@ -150,7 +150,7 @@ top's own registers, midway between their early and late arrival, on the extract
      - 396.0 ps (342.4 to 434.6)
 
 Note that the copies' registers, which take ``eq_data`` and drive ``dm_data``, are not
-clocked exactly with the top's own. In the flat timing of run r21, the copies' means lie
+clocked exactly with the top's own. In the flat timing of run r22, the copies' means lie
 -0.8 to +6.8 ps from the top's mean at SS, +2.0 to +8.7 ps at TT and +3.7 to +9.9 ps at FF,
 with ``u_slice5`` the latest. Flat timing bounds this difference at 30 ps. The budgets and
 the timing views count from the top's own registers, as above.
@@ -403,7 +403,7 @@ the group among those that the flat report lists (the worst of the whole block a
 across the copies' edge), and it counts the budgets from the mean of every register, the
 copies' included, so it reads lower than the others where the copies' later clock counts.
 
-.. list-table:: Port slack at SS in ps: views, routed top, flat (run r21)
+.. list-table:: Port slack at SS in ps: views, routed top, flat (run r22)
    :header-rows: 1
 
    * - ports
@@ -416,7 +416,7 @@ copies' included, so it reads lower than the others where the copies' later cloc
      - 225.5, 257.1, 268.2
      - 105.9, 119.0, 116.5
    * - ``fexp_``
-     - 174.7, 206.3, not listed
+     - 174.5, 206.1, not listed
      - 43.9, 63.8, not listed
    * - ``ring_in_``
      - 5260.1, 5197.5, 5186.9

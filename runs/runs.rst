@@ -286,3 +286,16 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 12,373 with its buffers
      - 1,432
      - 78.2% of the core, copies included
+   * - r22
+     - cr_top
+     - bcfae87, r21 to routing; the ECO moves the buffers of a clock hop onto its routed
+       crossing's row
+     - SIGNOFF PASS; own clock-tree slew check passes (worst 46.6 ps at SS)
+     - +74.9 (SS, sign-off); flat +21.2
+     - 0
+     - +19.1 (FF, sign-off); flat +16.9
+     - 0
+     - 0 (router, ECO check, sign-off's rule check and deck)
+     - 12,373 with its buffers
+     - 1,432
+     - 78.2% of the core, copies included

@@ -29,4 +29,4 @@ cr_top,power_mw,398.637
 cr_top,setup_slack_ns,0.074923
 cr_top,synth_cells,4469
 cr_top,timed_endpoints,8920
-cr_top,wire_length_um,272133
+cr_top,wire_length_um,272137
