@@ -257,7 +257,8 @@ answers them.
      - Every strip gets an M6 strap of the rail that the M6 pitch leaves out of it, over the
        strip's own M5 straps, and the mesh is widened. The drop is derived in the
        floorplan's power section.
-     - the sign-off's IR check on r17; the drop map in ``runs/``
+     - the sign-off's IR check on r17 and r22 (VDD 1.88%, VSS 1.08%); the drop map of r22 in
+       ``runs/cr_top_drop.png``
    * - L5
      - 23 pins over the 320 ps signal slew limit at SS (r10), on repair buffers of long strip
        nets whose extracted slew exceeded the estimate.

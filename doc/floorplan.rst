@@ -226,7 +226,13 @@ included. With this grid the strips' worst drop falls from 18.1 to 2.7 mV on VDD
 2.2%. On the r14 database after the clock tree, with this grid drawn in place of its own and
 the top's cells at 16 mW, the same estimate gives VDD 1.86% (13.0 mV at ``u_slice2``) and
 VSS 1.07% (7.5 mV at ``u_slice7``). The drop map is drawn by ``scripts/drop_map.py`` from
-the tool's voltage files. Sign-off's own drop on the routed top replaces these figures.
+the tool's voltage files. Sign-off's own drop on the routed top replaces these figures: on
+run r22 its IR group gives VDD 1.88% (13.2 mV at ``u_slice6``'s supply pins) and VSS 1.08%
+(7.5 mV at ``u_slice7``'s) against the top's 2.2%, drawn in ``runs/cr_top_drop.png``
+(``klayout -b -r scripts/drop_map.py -rd ir=build/signoff/cr_top/ir -rd
+png=runs/cr_top_drop.png -rd title="cr_top r22"``), where the worst point of each rail is
+ringed. The copies enter that run as their abstracts, each drawing its own run's 48.8 mW
+at TT at its supply pins, so these figures are estimates.
 
 Inside a copy the M5 straps are fed from the top's M6 straps that cross them every few um, so
 the current flows a short way down to the M1 and M2 rails. A row segment of 2.2 um between

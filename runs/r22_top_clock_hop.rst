@@ -119,3 +119,34 @@ Own checks on r22:
    * - routing rule markers, deck markers (sign-off)
      - 0, 0
      - 0, 0
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` on each level, with its own ``--out`` so that
+the recorded runs stay in ``build/signoff``:
+
+* ``taskset -c 0-4 signoff run signoff/cr_slice.toml -j 5 --release`` on r15::
+
+      SIGNOFF PASS cr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* ``taskset -c 0-8 signoff run signoff/cr_top.toml -j 9 --release`` on r22, after the
+  recorded run; its record group compares the figures with ``runs/signoff.csv``::
+
+      PASS  drc          3 of 3 items passed, 3696 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS cr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A first attempt with ``--release --record`` together stopped at once with ``SIGNOFF ERROR:
+CI and releases compare figures with the record; write it in a run of your own``, so the
+recorded run above came first.
+
+Clean build
+-----------
+
+``make signoff`` was started from a fresh clone of commit 0eacdb5 with an empty ``build/``
+at 10:30 UTC, with the stage thread counts of that commit (the copy on 8 threads, the top on
+5 up to global route and 10 after it). Its copy came out byte for byte equal to r15's: the
+final database, DEF, GDS, LEF and Liberty have the same SHA-256, and the stage metrics differ
+only in the router's run time (2,330 s against 1,895 s); the SPEF differs only in its date
+line.
