@@ -146,7 +146,20 @@ Clean build
 
 ``make signoff`` was started from a fresh clone of commit 0eacdb5 with an empty ``build/``
 at 10:30 UTC, with the stage thread counts of that commit (the copy on 8 threads, the top on
-5 up to global route and 10 after it). Its copy came out byte for byte equal to r15's: the
-final database, DEF, GDS, LEF and Liberty have the same SHA-256, and the stage metrics differ
-only in the router's run time (2,330 s against 1,895 s); the SPEF differs only in its date
-line.
+5 up to global route and 10 after it), while other runs used the remaining cores.
+
+* The copy took 62 minutes from synthesis to its abstract (10:30 to 11:32), and came out
+  byte for byte equal to r15: the final database, DEF, GDS, LEF and Liberty have the same
+  SHA-256, the stage metrics differ only in the router's run time (2,330 s against
+  1,895 s), and the SPEF only in its date line.
+* The top took 93 minutes from synthesis to GDS (11:32 to 13:05), and came out byte for
+  byte equal to r22: the placed, clock-tree, routed, ECO and final databases, the DEF and
+  the GDS have the same SHA-256, and the metrics differ only in the routers' run times
+  (detailed route 3,021 s against 3,282 s, the ECO's route 1,072 s against 1,440 s).
+* The sign-off steps of ``scripts/signoff.sh`` started at 13:05: ``signoff run
+  signoff/cr_slice.toml -j 8 --record`` ended in ``SIGNOFF PASS cr_slice: 27 passed`` in
+  875 s and ``signoff run signoff/cr_top.toml -j 8 --record`` in ``SIGNOFF PASS cr_top: 28
+  passed`` in 2,668 s (the lock group is not applicable there, since the clone has no lock
+  to compare beside it, and the record group writes), with the figures of
+  ``runs/signoff.csv`` unchanged. Scan shift passed on both levels (8 and 9 chains) and the
+  four-state simulation with 40 of 40 checks; flat timing was running at 14:20.
