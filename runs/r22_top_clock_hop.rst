@@ -162,4 +162,16 @@ at 10:30 UTC, with the stage thread counts of that commit (the copy on 8 threads
   passed`` in 2,668 s (the lock group is not applicable there, since the clone has no lock
   to compare beside it, and the record group writes), with the figures of
   ``runs/signoff.csv`` unchanged. Scan shift passed on both levels (8 and 9 chains) and the
-  four-state simulation with 40 of 40 checks; flat timing was running at 14:20.
+  four-state simulation with 40 of 40 checks.
+* The own checks ended at 14:30 with ``signoff: 11 passed, 3 failed``: flat timing (6 of 6,
+  worst setup +21.2 ps, hold +16.9 ps), clock-tree slew on both levels at every corner and
+  mode, SLVT share (0.43%), utilization (53.6%) and the copy's stage margins (worst
+  -19.5 ps) passed; the correlation of both levels and the top's stage margins failed, the
+  listed misses. The top's two steps read the copy's folder, though (``stage_margins: cr_top
+  from build/cr_slice/reports``, worst -54.0 ps), because make exports its own level's
+  ``LEVEL_DIR`` to ``scripts/signoff.sh`` and both scripts take it. The steps now name each
+  level's folder. The top's figures above (17.7%, and -32.8, -29.8, -12.0 ps) come from the
+  scripts run directly on r22, and the clean run's last steps have not been run again
+  with the fix.
+
+The clean run took 4 hours from the empty folder to the last check (10:30 to 14:30).

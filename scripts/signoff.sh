@@ -31,9 +31,15 @@ step clock-slew-cr_slice scripts/clock_slew.sh cr_slice
 step clock-slew-cr_top scripts/clock_slew.sh cr_top
 step slvt-share scripts/slvt_share.sh
 step utilization scripts/utilization.sh
-step correlation-cr_slice env LEVEL=cr_slice openroad -no_init -no_splash -exit scripts/correlation.tcl
-step correlation-cr_top env LEVEL=cr_top openroad -no_init -no_splash -exit scripts/correlation.tcl
-step stage-margins-cr_slice python3 scripts/stage_margins.py cr_slice
-step stage-margins-cr_top python3 scripts/stage_margins.py cr_top
+# Each level's folder is named here, since make signoff exports the folder
+# of its own level, which these two would otherwise read for both levels
+for level in cr_slice cr_top; do
+    step correlation-$level env LEVEL=$level LEVEL_DIR=build/$level TECH_DIR=build/tech \
+        openroad -no_init -no_splash -exit scripts/correlation.tcl
+done
+for level in cr_slice cr_top; do
+    step stage-margins-$level env LEVEL=$level LEVEL_DIR=build/$level TECH_DIR=build/tech \
+        python3 scripts/stage_margins.py $level
+done
 
 finish
