@@ -171,7 +171,10 @@ at 10:30 UTC, with the stage thread counts of that commit (the copy on 8 threads
   from build/cr_slice/reports``, worst -54.0 ps), because make exports its own level's
   ``LEVEL_DIR`` to ``scripts/signoff.sh`` and both scripts take it. The steps now name each
   level's folder. The top's figures above (17.7%, and -32.8, -29.8, -12.0 ps) come from the
-  scripts run directly on r22, and the clean run's last steps have not been run again
-  with the fix.
+  scripts run directly on r22. The four fixed steps were run again in the clean clone at
+  commit 97e29f7, with ``LEVEL=cr_slice LEVEL_DIR=build/cr_slice`` in the environment as
+  make sets it: the top's read ``build/cr_top`` and gave 17.7% of 1,752 nets and
+  capacitance 1.017, and -32.8 ps at placement, as on r22; the copy's gave 56.7% and
+  -19.5 ps. The rest of ``make signoff`` was not run again at that commit.
 
 The clean run took 4 hours from the empty folder to the last check (10:30 to 14:30).
