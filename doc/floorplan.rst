@@ -107,7 +107,12 @@ The trunk splits the row into halves, quarters and single copies, with a repeate
 80 um or less, so that every copy pin sees the same wire and buffers. Every clock net whose
 estimated load slew at SS is over 50 ps is split into groups of at most 20 um, each behind a
 buffer, with repeaters every 60 um, so that the tree meets the 60 ps clock-pin slew limit at
-SS with room for extraction. Clock buffers that the builder put over a copy are moved to its
+SS with room for extraction. Far groups that lie within 60 um of each other share one chain
+of repeaters to their joint centre, and each group's buffer hangs from its end. With a
+chain for each group, the far branch's four groups arrived up to 76 ps apart at SS, and
+the latest export registers came 48.2 to 50.3 ps after the mean against the 50 ps of the
+port-register check (runs r22 and r23); with the shared chain they lie within 8 ps of each
+other at the tree's estimate (run r24). Clock buffers that the builder put over a copy are moved to its
 edge first, so a repeater hop over a copy runs 103 to 111 um, from the channel on one side to
 the channel on the other, and crosses on M6 above the copy's obstructions. Where the router
 finds no free M6 track at the buffers' row, the hop's route leaves the row; the ECO then

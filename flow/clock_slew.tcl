@@ -120,15 +120,43 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         }
         lappend groups $group
 
-        # Drive each group from a buffer at its centre, and reach a far group
-        # through repeaters no more than the spacing apart
+        # Find each group's centre and how many repeater hops it lies from
+        # the driver
+        set near {}
+        set far {}
         foreach group $groups {
             set xs [lmap member $group { lindex $member 1 }]
             set ys [lmap member $group { lindex $member 2 }]
             set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
             set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-            set hops [expr {int(ceil($distance / double($repeater_spacing)))}]
+            set hops [expr {int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / double($repeater_spacing)))}]
+            set loads [lmap member $group { lindex $member 0 }]
+            if {$hops > 1} { lappend far [list $x $y $loads] } else { lappend near [list $x $y $loads] }
+        }
+
+        # Gather far groups that lie within one spacing of each other, so
+        # that they share one chain of repeaters. With a chain a group, the
+        # export's port registers in the west margin came out of four chains
+        # of 15 to 19 repeaters, 76 ps apart at SS, and a clean rebuild put
+        # four of them 50.3 ps after the mean against sign-off's 50 ps.
+        set clusters {}
+        foreach item [lsort -real -index 0 $far] {
+            if {[llength $clusters]} {
+                lassign [lindex $clusters end 0] first_x first_y
+                if {abs([lindex $item 0] - $first_x) + abs([lindex $item 1] - $first_y) <= $repeater_spacing} {
+                    lset clusters end [concat [lindex $clusters end] [list $item]]
+                    continue
+                }
+            }
+            lappend clusters [list $item]
+        }
+
+        # Reach each cluster's centre through repeaters no more than the
+        # spacing apart, then drive each group from a buffer at its centre
+        foreach cluster $clusters {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 0 }]] / [llength $cluster]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster]}]
+            set hops [expr {int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / double($repeater_spacing)))}]
             set feed $net
             for {set hop 1} {$hop < $hops} {incr hop} {
                 set step_x [expr {$driver_x + ($x - $driver_x) * $hop / $hops}]
@@ -136,8 +164,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
                 set repeater [split_loads $repeater_buffer clkbuf_slew_[incr split_count] $feed {} $step_x $step_y]
                 set feed [[$repeater findITerm Y] getNet]
             }
-            split_loads $group_buffer clkbuf_slew_[incr split_count] $feed \
-                [lmap member $group { lindex $member 0 }] $x $y
+            foreach item $cluster {
+                lassign $item group_x group_y loads
+                split_loads $group_buffer clkbuf_slew_[incr split_count] $feed $loads $group_x $group_y
+            }
+        }
+        foreach item $near {
+            lassign $item group_x group_y loads
+            split_loads $group_buffer clkbuf_slew_[incr split_count] $net $loads $group_x $group_y
         }
     }
 }

@@ -299,3 +299,16 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 12,373 with its buffers
      - 1,432
      - 78.2% of the core, copies included
+   * - r23
+     - both
+     - a075f3b, clean ``make signoff`` from an empty build folder; copy equal to r15, top
+       different from its tree repair on (one cell fewer mirrored)
+     - copy SIGNOFF PASS; top SIGNOFF FAIL on port-register skew (50.28 ps against 50 ps)
+     - top +69.6 (SS, sign-off); flat +21.2
+     - 0
+     - top +19.5 (FF, sign-off); flat +16.9
+     - 0
+     - 0 (router, ECO check, sign-off's rule check and deck)
+     - 12,371 with its buffers
+     - 1,432
+     - 78.2% of the core, copies included
