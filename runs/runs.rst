@@ -312,3 +312,15 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 12,371 with its buffers
      - 1,432
      - 78.2% of the core, copies included
+   * - r24
+     - cr_top
+     - afd30fb, r22 to placement; one shared repeater chain for the far clock groups
+     - SIGNOFF PASS; port registers within 3.9 ps of the mean at SS (at most 50)
+     - +64.9 (SS, sign-off); flat +21.2
+     - 0
+     - +17.5 (FF, sign-off); flat +14.3
+     - 0
+     - 0 (router, ECO check, sign-off's rule check and deck)
+     - 12,333 with its buffers
+     - 1,415
+     - 78.2% of the core, copies included
