@@ -257,8 +257,8 @@ answers them.
      - Every strip gets an M6 strap of the rail that the M6 pitch leaves out of it, over the
        strip's own M5 straps, and the mesh is widened. The drop is derived in the
        floorplan's power section.
-     - the sign-off's IR check on r17 and r22 (VDD 1.88%, VSS 1.08%); the drop map of r22 in
-       ``runs/cr_top_drop.png``
+     - the sign-off's IR check on r17, r22 and r24 (VDD 1.88%, VSS 1.08%); the drop map of
+       r24 in ``runs/cr_top_drop.png``
    * - L5
      - 23 pins over the 320 ps signal slew limit at SS (r10), on repair buffers of long strip
        nets whose extracted slew exceeded the estimate.
@@ -317,3 +317,30 @@ answers them.
      - ``make signoff`` runs ``signoff run signoff/NAME.toml --record`` on both levels
        themselves, and ``runs/signoff.csv`` holds what it recorded.
      - ``runs/signoff.csv``
+
+The clean rebuild r23 (``make signoff`` from an empty build folder) was compared with the
+runs that it repeated. This row is the fault it showed and what answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The top of r23 failed sign-off's port-register skew by 0.28 ps at SS (``fexp_freq[10]``
+       to ``[13]`` at 540.5 ps against a mean of 490.2 ps, at most 50 ps). The clock tree
+       gave the export's port registers four repeater chains of their own, 76 ps apart, so
+       r22 passed with 1.8 ps left and a detailed-placement step that mirrors cells
+       differently from run to run (6,240 against 6,241 cells on the same input) was
+       enough to move it over.
+     - medium
+     - The tree gathers the far groups (over one repeater spacing from the driver) that lie
+       within 60 um of each other into one shared repeater chain, so the port registers of
+       one edge share their delay; the tree's estimate puts the far registers within 8 ps
+       of each other (555.6 to 563.3 ps, against 547.6 to 613.0 ps).
+     - r24: sign-off's clocks group, the port registers within 3.9 ps of the mean at SS and
+       15.1 ps at FF

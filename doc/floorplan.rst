@@ -232,10 +232,10 @@ included. With this grid the strips' worst drop falls from 18.1 to 2.7 mV on VDD
 the top's cells at 16 mW, the same estimate gives VDD 1.86% (13.0 mV at ``u_slice2``) and
 VSS 1.07% (7.5 mV at ``u_slice7``). The drop map is drawn by ``scripts/drop_map.py`` from
 the tool's voltage files. Sign-off's own drop on the routed top replaces these figures: on
-run r22 its IR group gives VDD 1.88% (13.2 mV at ``u_slice6``'s supply pins) and VSS 1.08%
-(7.5 mV at ``u_slice7``'s) against the top's 2.2%, drawn in ``runs/cr_top_drop.png``
+runs r22 and r24 its IR group gives VDD 1.88% (13.2 mV at ``u_slice6``'s supply pins) and VSS 1.08%
+(7.5 mV at ``u_slice7``'s) against the top's 2.2%, drawn for r24 in ``runs/cr_top_drop.png``
 (``klayout -b -r scripts/drop_map.py -rd ir=build/signoff/cr_top/ir -rd
-png=runs/cr_top_drop.png -rd title="cr_top r22"``), where the worst point of each rail is
+png=runs/cr_top_drop.png -rd title="cr_top r24"``), where the worst point of each rail is
 ringed. The copies enter that run as their abstracts, each drawing its own run's 48.8 mW
 at TT at its supply pins, so these figures are estimates.
 

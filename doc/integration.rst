@@ -10,9 +10,9 @@ sizes and the power plan in the floorplan description.
 
 The figures below were read from the views of the routed top of run r17 and the routed copy
 of run r15, unless another run is named. The clock arrivals and the port slack come from the
-views of the top of run r22, which ``make handoff HANDOFF_RUN=r22_top_r15_copy`` built and
+views of the top of run r24, which ``make handoff HANDOFF_RUN=r24_top_r15_copy`` built and
 ``make handoff-check`` read back at SS, TT and FF with no budget missed. The floorplan, pins
-and keep-outs of r22 are those of r17. Both levels pass the sign-off command on these runs
+and keep-outs of r24 are those of r17. Both levels pass the sign-off command on these runs
 (see the status in the project's overview). The figures of the release come from
 the release run, whose ``make handoff`` and ``make handoff-check`` write them into the views
 and their tables.
@@ -130,7 +130,7 @@ Balance your clock tree so that your registers next to the block are clocked at 
 arrival below. The arrival is counted from the block's clock pin to the clock pins of the
 top's own registers, midway between their early and late arrival, on the extracted wires.
 
-.. list-table:: Clock arrival at the top's own registers, from the clock pin (views of run r22)
+.. list-table:: Clock arrival at the top's own registers, from the clock pin (views of run r24)
    :header-rows: 1
 
    * - clock
@@ -140,19 +140,19 @@ top's own registers, midway between their early and late arrival, on the extract
      - FF mean (range)
    * - ``clk``
      - 650
-     - 481.1 ps (453.3 to 529.5)
-     - 362.1 ps (350.7 to 409.0)
-     - 295.1 ps (288.1 to 338.7)
+     - 461.0 ps (452.8 to 472.6)
+     - 346.3 ps (338.8 to 358.0)
+     - 282.0 ps (274.9 to 297.1)
    * - ``ring_clk``
      - 145
-     - 625.1 ps (536.6 to 680.0)
-     - 479.5 ps (413.0 to 524.1)
-     - 396.0 ps (342.4 to 434.6)
+     - 600.7 ps (499.1 to 636.1)
+     - 461.4 ps (386.2 to 489.4)
+     - 381.6 ps (321.9 to 406.8)
 
 Note that the copies' registers, which take ``eq_data`` and drive ``dm_data``, are not
-clocked exactly with the top's own. In the flat timing of run r22, the copies' means lie
--0.8 to +6.8 ps from the top's mean at SS, +2.0 to +8.7 ps at TT and +3.7 to +9.9 ps at FF,
-with ``u_slice5`` the latest. Flat timing bounds this difference at 30 ps. The budgets and
+clocked exactly with the top's own. In the flat timing of run r24, the copies' means lie
+-1.1 to +4.5 ps from the top's mean at SS, +2.1 to +8.3 ps at TT and +3.9 to +10.5 ps at FF,
+with ``u_slice4`` the latest at SS and ``u_slice2`` at TT and FF. Flat timing bounds this difference at 30 ps. The budgets and
 the timing views count from the top's own registers, as above.
 
 Resets
@@ -252,9 +252,10 @@ columns), each on the nearest stripe of its rail. The list of points is
 
 The static drop allowed for the block is 3% of the 0.7 V supply per rail. Of that, 0.8% is
 inside each copy and 2.2% in the top's grid, from the bumps down. Your grid above the bumps
-and the bumps themselves are not part of that budget. Note that the top of run r10 misses its
-share. The views carry no supply analysis, so the table gives the runs in which the drop was
-last analysed.
+and the bumps themselves are not part of that budget. The views carry no supply analysis, so
+the table gives the sign-off command's static drop of the runs behind the views. The top's
+run takes the copies as their abstracts, each drawing its run's power at its supply pins, so
+its figures are estimates; ``runs/cr_top_drop.png`` maps them with the worst point ringed.
 
 .. list-table:: Static drop per rail
    :header-rows: 1
@@ -265,12 +266,13 @@ last analysed.
      - run
    * - ``cr_slice``
      - 0.8%
-     - 0.39%
-     - r08
+     - VDD 0.24%, VSS 0.42% (2.9 mV at a clock buffer of an SRAM's write clock)
+     - r15
    * - ``cr_top``
      - 2.2%
-     - VDD 10.2% (under copy 3 in the south strip), VSS 2.45%
-     - r10
+     - VDD 1.88% (13.2 mV at ``u_slice6``'s supply pins), VSS 1.08% (7.5 mV at
+       ``u_slice7``'s), estimates
+     - r24
 
 Thermal-sensor keep-outs
 ------------------------
@@ -403,32 +405,32 @@ the group among those that the flat report lists (the worst of the whole block a
 across the copies' edge), and it counts the budgets from the mean of every register, the
 copies' included, so it reads lower than the others where the copies' later clock counts.
 
-.. list-table:: Port slack at SS in ps: views, routed top, flat (run r22)
+.. list-table:: Port slack at SS in ps: views, routed top, flat (run r24)
    :header-rows: 1
 
    * - ports
      - setup
      - hold
    * - ``eq_``
-     - 107.0, 84.1, 37.8
-     - 80.7, 49.0, not listed
+     - 96.1, 73.7, 28.9
+     - 88.7, 57.8, not listed
    * - ``dm_``
-     - 225.5, 257.1, 268.2
-     - 105.9, 119.0, 116.5
+     - 228.8, 258.9, 269.7
+     - 113.2, 125.7, 117.4
    * - ``fexp_``
-     - 174.5, 206.1, not listed
-     - 43.9, 63.8, not listed
+     - 217.3, 249.3, not listed
+     - 66.9, 85.7, not listed
    * - ``ring_in_``
-     - 5260.1, 5197.5, 5186.9
-     - 247.5, 197.6, not listed
+     - 5258.5, 5195.9, 5185.3
+     - 295.5, 248.5, not listed
    * - ``ring_out_``
-     - 5428.0, 5453.3, not listed
-     - 275.8, 286.2, not listed
+     - 5423.5, 5445.0, not listed
+     - 277.8, 285.5, not listed
 
-Across the three corners the views read from 31.6 ps below to 62.6 ps above the routed top.
-Where flat timing lists a port path, it reads 49.0 to 69.2 ps below the views for the setup of
-``eq_`` and 43.4 to 73.2 ps below them for the setup of ``ring_in_``, and 31.3 to 42.7 ps above
+Across the three corners the views read from 32.0 ps below to 62.6 ps above the routed top.
+Where flat timing lists a port path, it reads 48.1 to 67.2 ps below the views for the setup of
+``eq_`` and 43.8 to 73.2 ps below them for the setup of ``ring_in_``, and 30.3 to 40.9 ps above
 them for the setup of ``dm_``. The views and the routed top meet every budget at every corner.
-The smallest margin is the hold of ``eq_`` at FF, 20.1 ps on the routed top, 39.1 ps in the
-views and 27.9 ps in flat timing. No port path of this run touches the SRAM, so none of these
+The smallest margin is the hold of ``eq_`` at FF, 23.2 ps on the routed top, 41.6 ps in the
+views and 30.3 ps in flat timing. No port path of this run touches the SRAM, so none of these
 figures is an estimate.

@@ -120,6 +120,11 @@ registers 4.5 ps (SS), 8.3 ps (TT) and 10.5 ps (FF) from the top's at most, agai
 0.43% SLVT (1,881 of 439,422 logic cells). The correlation script gave 17.4% of 1,736 nets
 within 10% and a capacitance ratio of 1.006 (listed miss). The stage margins, after the
 tree's report stage was run again on r24, gave -22.9, -17.2 and -10.3 ps at placement, tree
-and global route against 64.4 ps routed (placement misses by 2.9 ps, listed). Not run on
-r24: the hand-off views. r24 is not the result of a clean ``make signoff``; the next one, from a
+and global route against 64.4 ps routed (placement misses by 2.9 ps, listed). ``make
+handoff HANDOFF_RUN=r24_top_r15_copy HANDOFF_CPUS=0-4`` and ``make handoff-check`` (2 min
+20 s, the copy's views unchanged) built 31 views and read them back at SS, TT and FF with 0
+port budgets missed; the smallest margin is the hold of ``eq_`` at FF, 23.2 ps on the routed
+top and 41.6 ps in the views (r22: 20.1 and 39.1 ps). The views put the top's ``clk``
+registers at 461.0 ps mean at SS, 452.8 to 472.6 ps (r22: 481.1, 453.3 to 529.5 ps).
+``runs/cr_top_route.png`` and ``runs/cr_top_drop.png`` are drawn from r24. r24 is not the result of a clean ``make signoff``; the next one, from a
 clean checkout of the commit that holds this fix, decides the release.
