@@ -209,11 +209,11 @@ Figures
      - 56.7%
      - 56.0%
      - 0.994
-   * - ``cr_top``, r22
-     - 1,752
-     - 17.7%
-     - 17.6%
-     - 1.017
+   * - ``cr_top``, r24
+     - 1,736
+     - 17.4%
+     - 17.1%
+     - 1.006
 
 .. list-table:: Delay within 10% on ``cr_slice``, by attempt
    :header-rows: 1
@@ -305,33 +305,36 @@ tree's repair left that link at 5.0 ps in the top's view and -43.3 ps flat.
      - +1.7
      - +21.2
      - -19.5
-   * - ``cr_top``, r22
+   * - ``cr_top``, r24
      - placement
      - +63.5
      - 22
      - +41.5
-     - +74.3
-     - -32.8
+     - +64.4
+     - -22.9
    * - 
      - clock tree
-     - +37.5
+     - +40.2
      - -7
-     - +44.5
-     - +74.3
-     - -29.8
+     - +47.2
+     - +64.4
+     - -17.2
    * - 
      - global route
-     - +46.3
+     - +38.1
      - -16
-     - +62.3
-     - +74.3
-     - -12.0
+     - +54.1
+     - +64.4
+     - -10.3
 
 The copy meets the target at every stage, with 0.5 ps to spare after global route. The top
-of r22, whose stages up to routing are those of r21 and whose ECO gives the same routed
-slack, meets it at global route and misses it at placement and the tree. Each stage's WNS
+of r24, whose placement is that of r22 and whose tree has the shared chain of the far clock
+groups, meets it at the tree and global route and misses it at placement by 2.9 ps. r22,
+whose stages up to routing are those of r21 and whose ECO gives the same routed slack, gave
++63.5, +37.5 and +46.3 ps at the three stages against +74.3 ps routed (-32.8, -29.8 and
+-12.0 ps), meeting the target only at global route. Each stage's WNS
 sits near its repair target (62, 33 and 24 ps), so a prediction moves with the target, while
-the routed slack came out at 106.7 ps before the ECO and 74.3 ps after it. With a guard of
+the routed slack of r22 came out at 106.7 ps before the ECO and 74.3 ps after it. With a guard of
 15 ps (r20) the differences were +25.8, +12.2 and +38.9 ps against 5.0 ps routed, after a
 hold buffer of the ECO on the ``eq_valid`` link.
 
