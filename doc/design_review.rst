@@ -342,5 +342,5 @@ runs that it repeated. This row is the fault it showed and what answers it.
        within 60 um of each other into one shared repeater chain, so the port registers of
        one edge share their delay; the tree's estimate puts the far registers within 8 ps
        of each other (555.6 to 563.3 ps, against 547.6 to 613.0 ps).
-     - r24: sign-off's clocks group, the port registers within 3.9 ps of the mean at SS and
-       15.1 ps at FF
+     - r24 and the clean rebuild r25: sign-off's clocks group, the port registers within
+       3.9 ps of the mean at SS and 15.1 ps at FF

@@ -11,11 +11,11 @@ sizes and the power plan in the floorplan description.
 The figures below were read from the views of the routed top of run r17 and the routed copy
 of run r15, unless another run is named. The clock arrivals and the port slack come from the
 views of the top of run r24, which ``make handoff HANDOFF_RUN=r24_top_r15_copy`` built and
-``make handoff-check`` read back at SS, TT and FF with no budget missed. The floorplan, pins
+``make handoff-check`` read back at SS, TT and FF with no budget missed. The release run r25
+rebuilt both levels unchanged, and its views (``make handoff HANDOFF_RUN=r25_release``) give
+the same port and clock-arrival tables, file for file. The floorplan, pins
 and keep-outs of r24 are those of r17. Both levels pass the sign-off command on these runs
-(see the status in the project's overview). The figures of the release come from
-the release run, whose ``make handoff`` and ``make handoff-check`` write them into the views
-and their tables.
+(see the status in the project's overview).
 
 Pins and budgets
 ----------------

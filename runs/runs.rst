@@ -324,3 +324,16 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 12,333 with its buffers
      - 1,415
      - 78.2% of the core, copies included
+   * - r25
+     - both
+     - 94724b5, clean ``make signoff`` from an empty build folder; copy equal to r15 and top
+       equal to r24 byte for byte (database and GDS)
+     - SIGNOFF PASS at both levels, recorded; ``--release`` PASS at both levels
+     - copy +21.7, top +64.9 (SS, sign-off); flat +21.2
+     - 0
+     - copy +15.9, top +17.5 (FF, sign-off); flat +14.3
+     - 0
+     - 0 (router, ECO check, sign-off's rule check and deck)
+     - 12,333 with its buffers
+     - 1,415
+     - 78.2% of the core, copies included
