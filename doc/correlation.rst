@@ -204,12 +204,12 @@ Figures
      - wire delay within 10% (timer)
      - Elmore delay within 10%
      - capacitance ratio
-   * - ``cr_slice``, r15
+   * - ``cr_slice``, r15 and r25
      - 587
      - 56.7%
      - 56.0%
      - 0.994
-   * - ``cr_top``, r24
+   * - ``cr_top``, r24 and r25
      - 1,736
      - 17.4%
      - 17.1%
@@ -284,7 +284,7 @@ tree's repair left that link at 5.0 ps in the top's view and -43.3 ps flat.
      - WNS less margin (ps)
      - routed WNS (ps)
      - difference (ps)
-   * - ``cr_slice``, r15
+   * - ``cr_slice``, r15 and r25
      - placement
      - -10.8
      - -25
@@ -305,7 +305,7 @@ tree's repair left that link at 5.0 ps in the top's view and -43.3 ps flat.
      - +1.7
      - +21.2
      - -19.5
-   * - ``cr_top``, r24
+   * - ``cr_top``, r24 and r25
      - placement
      - +63.5
      - 22
@@ -328,7 +328,7 @@ tree's repair left that link at 5.0 ps in the top's view and -43.3 ps flat.
      - -10.3
 
 The copy meets the target at every stage, with 0.5 ps to spare after global route. The top
-of r24, whose placement is that of r22 and whose tree has the shared chain of the far clock
+of r24, which the release run r25 rebuilt unchanged, whose placement is that of r22 and whose tree has the shared chain of the far clock
 groups, meets it at the tree and global route and misses it at placement by 2.9 ps. r22,
 whose stages up to routing are those of r21 and whose ECO gives the same routed slack, gave
 +63.5, +37.5 and +46.3 ps at the three stages against +74.3 ps routed (-32.8, -29.8 and
