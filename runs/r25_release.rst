@@ -141,4 +141,4 @@ the release. The smallest margin is the hold of ``eq_`` at FF, 23.2 ps on the ro
 
 CI at commit 7c0f6be, which differs from 94724b5 only in documents and run records:
 ``.ci/run`` in a fresh clone with an empty home folder on cores 0 to 4 passed 7 of 7 steps
-in 1,205 s.
+in 1,205 s, and at commit a2766bb (the README and notes of the release) in 1,095 s.
