@@ -155,5 +155,6 @@ clean:
 
 include flow/route.mk
 include flow/handoff.mk
+include flow/ndr_check.mk
 
 FORCE:

@@ -69,8 +69,13 @@ ones except where the ECO changed them, because only fill is added after it. The
 is ``6_final.spef``, which ``flow/route_final.tcl`` writes with the kit's OpenRCX rules.
 
 Every signal net whose routed length is over 40 um is compared, with the length summed from
-the detailed-route segments of ``6_final.odb``. Clock nets, nets without exactly one driver,
-and nets that the ECO changed are left out. For each net the script compares:
+the detailed-route segments of ``6_final.odb``. Clock nets and nets without exactly one
+driver are left out. A net that the ECO changed is left out as well, and counted: the script
+lists the pins of every net at ``5_1_grt.odb`` and at ``6_final.odb``, and a net whose pins
+differ (a load replaced by a repair buffer, say) is not compared. At most 5% of the compared
+nets may be left out so, and the check fails above that, so that a large ECO cannot hide the
+estimate's misses. A net with the same pins that the timer cannot time stays a miss. For each
+net the script compares:
 
 * Wire delay, as the timer computes it. Each parasitic set is loaded in turn into the same
   session, and the net's wire delay is the latest rising arrival at a load less the arrival
@@ -114,6 +119,11 @@ stops when a setting would add a cell or a layer to the platform's choice.
      - the platform's ``set_layer_rc`` figures times the factors fitted on the level's own
        routed extraction
      - below
+   * - placement RC of signal wires (``set_wire_rc -signal``)
+     - the copy: the platform's average, 32.3 ohm/um and 0.173 fF/um; the top: 18.4 ohm/um
+       and 0.143 fF/um
+     - the top's is fitted on its own routed extraction (below); the copy's fit is measured
+       but not applied
    * - clock wire RC
      - the M5 figures of the level's set; at the top, the trunk's balance times the spaced
        clock nets with 0.832 and 0.689 times the platform's M5 (16.1 ohm/um, 0.118 fF/um)
@@ -173,10 +183,10 @@ cut to the set-up's.
      - 1.01, 0.89
    * - M6
      - not used
-     - 1.01, 0.72
+     - 1.01, 0.68
    * - M7
      - not used
-     - 1.17, 1.75
+     - 1.17, 0.88
    * - V1 to V4
      - 1.08
      - 1.05, 1.06, 1.06, 1.08
@@ -186,6 +196,65 @@ cut to the set-up's.
    * - M1, V7, V8
      - 1.00
      - 1.00
+
+The capacitance of the top's M6 and M7 is not a least-squares fit. The top lays M6 at twice
+its pitch (``doc/floorplan.rst``), and its factor gives 0.12 fF/um, between the kit's
+extraction rules for an M6 wire at that pitch alone (0.095 fF/um) and between two
+neighbours (0.127 fF/um), near the 0.10 to 0.11 fF/um of a lone link of r26 with the
+crossings above and below it. M7 carries few signals, and its factor gives 0.13 fF/um, the
+figure of r26's M7 nets, where the fit of r17 had given 0.26. OpenROAD's
+``estimate_parasitics`` takes each layer's capacitance per um whatever the spacing, and it
+reads a non-default rule's width but not its spacing (tried on ``cr_slice``: a rule of five
+times the spacing left the estimate unchanged, a rule of twice the width halved the
+resistance), so the layer's figure must be that of the spacing that the layer is routed at.
+
+Placement estimate
+------------------
+
+Before global routing the flow estimates every signal wire with one resistance and one
+capacitance per um of its Steiner length (``set_wire_rc``). The script fits both on the
+extraction, by least squares of each compared net's extracted total resistance and
+capacitance on its estimated length, and the clock figures on every routed clock net
+without a rule. On r26 the top's platform average read its compared nets 71.6% slow in
+median, with 1.73 times their resistance, because the top's links run on M6 at 12 ohm/um.
+
+.. list-table:: Placement RC fitted on the routed level, r in ohm/um and c in fF/um
+   :header-rows: 1
+
+   * - level, run
+     - wires
+     - nets
+     - set-up r, c
+     - fit r, c
+   * - ``cr_slice``, r15 rebuilt
+     - signal
+     - 587
+     - 32.32, 0.1733
+     - 46.26, 0.1560
+   * - 
+     - clock
+     - 404
+     - 22.00, 0.1304
+     - 38.05, 0.1176
+   * - ``cr_top``, r26 before its ECO
+     - signal
+     - 1,753
+     - 32.32, 0.1733
+     - 18.41, 0.1549
+   * - 
+     - clock
+     - 165
+     - 19.49, 0.1527
+     - 28.56, 0.1423
+
+The top takes the fitted signal resistance, 18.4 ohm/um, and 0.143 fF/um, the fit scaled by
+0.92 for M6's fall from 0.131 fF/um in r26 to 0.12 at twice the pitch. Its clock wires keep
+the M5 figures, because the register tree is balanced on them and their estimate matched
+the extracted arrivals within a few ps (``doc/floorplan.rst``), while the fit is dominated by
+short leaf nets with their via stacks. The copy keeps the platform's average. Its fit would
+raise the estimated resistance by 43%, which moves its placement, repair and stage figures,
+and the copy's margins were measured with the average, so the change waits for a rebuild of
+the copy of its own.
 
 The specification lets the set-up only remove or tighten. The resistance factors make the
 estimate more pessimistic, and most capacitance factors make it less so. This is a
@@ -257,22 +326,24 @@ Stage margins
 their difference and how far that lies from the routed WNS.
 
 A stage's margin is the setup slack that its estimate loses by the routed and extracted
-level, measured on the level's last rebuild. It is the specification's stage margin, and it
-is below zero where the estimate is pessimistic. The repair at each stage works to a target
-of the margin plus a guard of 15 ps, so that the routed level keeps about 15 ps at sign-off:
+level, measured on a rebuild of the level. It is the specification's stage margin, and it
+is below zero where the estimate is pessimistic:
 
 .. math::
 
-   \mathrm{target} = \mathrm{margin} + 15\ \mathrm{ps}, \qquad
    \mathrm{WNS}_\mathrm{routed} \approx \mathrm{WNS}_\mathrm{stage} - \mathrm{margin}
+
+The repair at each stage works to a target of its own (``SETUP_TARGET`` in
+``flow/tech/build_tech.py``), not to the margin. Up to release 1.0 the target was the margin
+plus a guard, so a new margin moved the stage's WNS, which sits near its target, and the
+prediction moved with it while the routed slack did not. The targets keep the values that
+the old rule gave, so no stage changed: -10, 0 and 10 ps on the copy and 62, 33 and 24 ps on
+the top, whose guard of 40 ps also covers flat timing, which reads the ``eq_valid`` link
+into ``u_slice0`` about 48 ps slower than the top's own view with the copy's abstract (r20).
 
 On the copy the estimate was pessimistic at every stage in r13 (-10.8, 1.5 and 7.8 ps at
 placement, tree and global route against 14.3 ps routed), so its margins are -25, -15 and
--5 ps. The top's margins are the losses measured on r19 (+63.5, +34.6 and +25.4 ps against
-+41.9 ps routed), 22, -7 and -16 ps. The top's guard is 40 ps, not 15, so its targets are
-62, 33 and 24 ps. Flat timing reads the ``eq_valid`` link into ``u_slice0`` about 48 ps
-slower than the top's own view with the copy's abstract (r20), and with a guard of 15 ps the
-tree's repair left that link at 5.0 ps in the top's view and -43.3 ps flat.
+-5 ps.
 
 .. list-table:: Stage margins of the release runs
    :header-rows: 1
@@ -369,6 +440,15 @@ Each script has a case that must fail, run from the repository root on a routed 
    * - ``bash tests/cases/stage_margins_bad_key.sh``
      - ``setup_ss_ps`` removed from a copy of ``5_1_grt.metrics``
      - ``5_1_grt.metrics: no setup_ss_ps``
+   * - ``bash tests/cases/correlation_eco_share.sh``
+     - an extra pin at the final checkpoint on every tenth net over 40 um
+     - ``the ECO changed N of M compared nets, over the 5%``
+   * - ``make test-track-spacing``
+     - the copy's M4, routed at its own pitch, held to three times its spacing
+     - ``pairs of nets on M4 closer than 0.072 um``
+   * - ``make test-ndr-spacing LEVEL=cr_slice``
+     - a wide rule given to ten routed nets of the copy after routing
+     - ``violating pairs`` of that rule
 
 Both take ``LEVEL``, ``LEVEL_DIR`` and ``TECH_DIR`` like the checks, and print ``PASS`` when
 the check failed for the expected reason.
@@ -377,7 +457,8 @@ What was not measured
 ---------------------
 
 * Clock nets, nets up to 40 um and the nets that the ECO changed are not compared.
-* The placement estimate (``set_wire_rc``) was not fitted.
+* The copy's placement estimate keeps the platform's average, and the top's clock wires
+  the M5 figures, although both were fitted (above).
 * The flow extracts one set of parasitics for both corners, so the fit holds at one
   extraction corner, and the timer's wire delay is compared at SS only.
 * The hold margins are set from the loss of one run (2 to 4 ps at FF from global route to

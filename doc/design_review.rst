@@ -344,3 +344,54 @@ runs that it repeated. This row is the fault it showed and what answers it.
        of each other (555.6 to 563.3 ps, against 547.6 to 613.0 ps).
      - r24 and the clean rebuild r25: sign-off's clocks group, the port registers within
        3.9 ps of the mean at SS and 15.1 ps at FF
+
+The correlation of the top's wire estimate was read net by net on a rebuild of release 1.0
+(r26). These rows are what it showed and what answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The top's links on M6 fell into two groups of extracted capacitance, alone at 0.10 to
+       0.11 fF/um and between two neighbours at 0.17 to 0.19, against one figure per layer in
+       the estimate, so the estimate's delay was within 10% on 17.9% of the compared nets.
+     - medium
+     - M6 is laid at twice its pitch at the top, so no two of its wires lie on neighbouring
+       tracks, and its capacitance figure is that of the wider pitch.
+     - r28: correlation report, M6 group; ``scripts/track_spacing.py`` on the routed top
+   * - D2
+     - Repeater hops along the strips ran 80 to 160 um on M2, at twice M4's resistance.
+     - low
+     - The top's global route takes M2's capacity away in the strips.
+     - r28: correlation report, M2 group
+   * - D3
+     - The placement estimate was the platform's average and read the top's nets 71.6% slow.
+     - medium
+     - The top's signal wires take a placement RC fitted on its own extraction.
+     - r28: stage margins and the placement row of the correlation report
+   * - D4
+     - Nets that the ECO changed had no extracted wire delay at their old loads and counted
+       as misses, while the notes said they were left out.
+     - low
+     - The script leaves out a net whose pins differ between the global-route and final
+       checkpoints, at most 5% of the compared nets, and fails above that.
+     - ``tests/cases/correlation_eco_share.sh``
+   * - D5
+     - The ECO repaired hold that routing had lost and took 28 ps of setup with it, so the
+       routed slack moved away from what the stages predicted.
+     - medium
+     - The top's global route repairs hold to 28 ps, over the ECO's 20 ps and the 3 ps lost
+       in routing.
+     - r28: the ECO's figures before and after its repair
+   * - D6
+     - A stage's repair target was its margin plus a guard, so a new margin moved the slack
+       that it was meant to predict.
+     - medium
+     - Each stage has a target of its own, with the values that the old rule gave.
+     - ``flow/tech/build_tech.py``; the generated set-up is unchanged

@@ -150,6 +150,41 @@ every ``est_`` and ``cor_`` link is one cycle, registered at both ends, and the 
 copy 7 to copy 0 is split by its register in the central column into two links of about
 450 um. Neighbor links cross one 10 um channel.
 
+Routing of the links
+--------------------
+
+The top routes its links over the copies on M6, the only horizontal layer there, and up
+and down on M7. M6 is laid at twice its pitch, 0.128 um, by the top's global-route stage
+(``link_track_layer`` and ``link_track_spread`` in ``flow/cr_top/settings.tcl``), so no two
+wires on M6 lie on neighbouring tracks. At the default pitch a link's capacitance depended
+on whether the detailed router happened to put it beside others. On the routed top of r26,
+974 nets ran over 80% of their length on M6, and their extracted capacitance fell into two
+groups, a lone link at 0.10 to 0.11 fF/um and a link between two neighbours at 0.17 to
+0.19 fF/um. The kit's extraction rules give an M6 wire 0.095 fF/um alone, 0.111 with a
+neighbour on one side and 0.127 with neighbours on both sides at twice the pitch, against
+0.267 fF/um between two neighbours at the default pitch. One capacitance for the layer
+then serves every link within about 14%.
+
+The wider pitch costs half of M6's tracks. M6 carried 16% of its routing capacity at
+global route in r26, so the halved layer carries about a third, and the global router is
+given the halved capacity by a layer adjustment of 0.5, since it counts capacity from the
+layer's own pitch. The copies' straps on M6 take their place as before. A non-default rule
+of wider spacing on the links was tried first (run r27). The global router counted a rule
+on M6 and M7 against M2 as well, so that M2's demand rose by half and single gcell edges
+of capacity 3 read a usage of 202, and at five times the spacing it stopped with
+GRT-0228. With the rule given after global routing, the detailed router took 13 minutes
+on 5 threads for the first tenth of its first pass, where r26 took under 2 minutes on 10
+threads, about four times the processor time, and the run was stopped there. OpenROAD's
+``estimate_parasitics`` reads a rule's width but not its spacing, so either way the layer's
+capacitance has to come from the routed links.
+
+The strips are kept free of long runs on M2. Repeater hops along the strips ran 80 to
+160 um on M2 in r26, at about twice the resistance of M4, because the global router puts a
+segment on the lowest layer with room and offers no lowest layer for a single signal net.
+The global-route stage therefore takes all of M2's capacity away in both strips
+(``strip_layer_adjustment``), between the core's edges and the copies, so the hops run on
+M4 and M6. Cells in a strip still reach their pins on M1 and M2.
+
 Power
 -----
 

@@ -220,8 +220,9 @@ Sign-off's mutant group was run on the top with the current testbench::
 
 It passed in 1,163 s with 29 of 30 mutants caught over all modules and 20 of 20 in control
 logic (``96.667 % (at least 85), 29 of 30 caught`` and ``100 % (at least 70), 20 of 20 caught
-(1 others proved equivalent, 1 set aside)``). The copy's mutant group was not run again. Its
-last run (r08) left three survivors, which are answered below with the top's.
+(1 others proved equivalent, 1 set aside)``). The copy's mutant group ran again in the sign-off
+of the copy for release 1.1 (29 of 30 caught, 18 of 20 in control logic) and left the same
+three survivors as its run r08, which are answered below with the top's.
 
 .. list-table::
    :header-rows: 1
@@ -309,13 +310,89 @@ checks each chain's length and polarity against ``build/LEVEL/reports/scan_chain
 passes the copy's 8 chains (r08). The simulation has no delays, so it says nothing of shift
 timing, which sign-off's shift mode covers.
 
+What sign-off leaves open
+-------------------------
+
+The sign-off command passes a group with a note where it left part of the question out or
+estimated it. The notes of the copy's run in this release and what stands in for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - group
+     - note
+     - reason, and what covers it
+   * - ``rtl``
+     - 9 of 11,361 compare points rest on 64 runs of 20,000 random cycles, not on proof
+       (``u_block_estimator.east_s1_y[10]`` and ``u_frequency_detector.est_fsum[2]`` to
+       ``[9]``)
+     - Each is the top bit of a sum of eight sign-extended lane terms (``sum_y`` in
+       ``rtl/cr_block_estimator.sv`` and ``sum`` in ``rtl/cr_frequency_detector.sv``). The
+       check's last solver call gives up after 3,000 conflicts, a limit that ``patience``
+       does not change (it scales minutes; the call takes 6 s), and a cut point cannot help,
+       because the check cuts only at loops and macros and these cones have neither.
+       ``patience = 40`` and 200,000 random cycles were both tried and left the same nine.
+       The same leftover problem, given to ABC by hand with a limit of 1,000,000 conflicts,
+       was proven for all nine in 44 s; that is not a sign-off result.
+   * - ``equiv``, ``rtl``
+     - compared only with ``scan_en`` at 0; ``scan_out`` not compared
+     - Scan is inserted after synthesis. ``scripts/scan_shift.sh`` flushes every chain, and
+       the ``shift`` mode times it.
+   * - ``lvs``, ``drc``
+     - the SRAM is a black box taken as its LEF pins; the kit has no LVS deck, so metal and
+       vias were traced to the cells' pins and no device was extracted
+     - The kit's SRAM has no layout, and ASAP7 ships no LVS deck.
+   * - ``drc``
+     - the deck ran on 36 of the die's 154 windows; 19,351 markers in 11 rules that stock
+       blocks break too are not judged
+     - The command samples windows at this size. Other windows can be drawn with
+       ``--seed``, which was not done for this release.
+   * - ``routing``
+     - nets with a non-default rule were held to the LEF's spacing
+     - At the top, ``scripts/track_spacing.py`` holds every M6 wire to the wider pitch and
+       ``scripts/ndr_spacing.py`` holds the trunk's ``clock_wide`` nets to their rule. The
+       copy's only rules are the tree builder's own (twice the spacing on every layer on 132
+       root nets), and ``scripts/ndr_spacing.py`` finds them not kept at pin access on M1 and
+       M2 (252 pairs); they are kept on M3 to M5.
+   * - ``slack``, ``power``
+     - paths through the SRAM and its power are estimates, from typical views only
+     - The kit's SRAM has a typical view only.
+   * - ``power``
+     - activity from a run without cell delays, so glitch power is left out
+     - The bench runs on the netlist without delays.
+   * - ``corners``
+     - one set of RC rules serves the slow and the fast corner
+     - The kit has one set of extraction rules.
+   * - ``ir``
+     - static drop with ideal supplies at the copy's M5 pins
+     - The top's run feeds the copies from the bumps and gives the block's drop.
+   * - ``crossings``
+     - the shift mode was not searched; an input timed against a clock is taken as
+       synchronous unless a crossing names it
+     - Shift mode only moves scan chains. The asynchronous inputs are listed as crossings.
+   * - ``electrical``
+     - neither Liberty nor the SDC limits fanout
+     - Slew and capacitance limits are checked.
+   * - ``coverage``
+     - 5 points in constant functions, or in code that constants switch off, are not counted
+     - They cannot toggle in this configuration.
+   * - ``structure``
+     - 2 unread inputs, both listed
+     - Listed with their reasons in ``signoff/cr_slice.toml``.
+   * - ``bench``
+     - the copy is tested through the top
+     - The top-level testbench drives all eight copies.
+   * - ``mutants``
+     - survivors 13, 100 and 109
+     - Listed under Mutants above.
+
 Known gaps
 ----------
 
 * The block-valid check, the runs from a random start state and ``model/booth_survivor.py``
   run only by hand. Neither CI nor sign-off runs them, and the sign-off runs start from zeros.
   Gate-level simulation covers random starts in sign-off.
-* The copy's own mutant group was not run again since r08.
 * ``SLIP_CLEAR`` is not written once the count has saturated.
 * Whether the clk side loads its copies in the first cycle out of reset when the toggle
   flipped during the reset is not stated in the interface description. The testbench accepts

@@ -13,6 +13,43 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 
+# Lay the tracks of the level's link layer at a wider pitch, where its
+# settings ask for it, so that no two wires there run on neighbouring
+# tracks. The router counts capacity from the layer's own pitch, so the
+# layer's adjustment gives it the share that is left.
+if {[info exists link_track_layer]} {
+    set layer [[ord::get_db_tech] findLayer $link_track_layer]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    odb::dbTrackGrid_destroy $grid
+    make_tracks $link_track_layer -x_offset [um $x_origin] -x_pitch [um $x_step] \
+        -y_offset [um $y_origin] -y_pitch [um [expr {$y_step * $link_track_spread}]]
+    set_global_routing_layer_adjustment $link_track_layer [expr {1.0 - 1.0 / $link_track_spread}]
+    puts "grt: $link_track_layer tracks every [um [expr {$y_step * $link_track_spread}]] um"
+}
+
+# Keep the level's long nets off the lowest layers in its strips, where its
+# settings name such layers. The strips lie between the core's edges and
+# the copies.
+if {[info exists strip_layer_adjustment]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set copy_boxes [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $copy_master} { continue }
+        $inst getBBox
+    }]
+    set copies_bottom [tcl::mathfunc::min {*}[lmap box $copy_boxes { $box yMin }]]
+    set copies_top [tcl::mathfunc::max {*}[lmap box $copy_boxes { $box yMax }]]
+    foreach {y0 y1} [list [$core yMin] $copies_bottom $copies_top [$core yMax]] {
+        set strip [list [um [$core xMin]] [um $y0] [um [$core xMax]] [um $y1]]
+        dict for {layer adjustment} $strip_layer_adjustment {
+            set_global_routing_region_adjustment $strip -layer $layer -adjustment $adjustment
+        }
+        puts "grt: strip $strip at $strip_layer_adjustment"
+    }
+}
+
 # Route with congestion allowed, so that an overflow still leaves its
 # picture and report, and fail at the end. A level may add options of its
 # own (grt_options in its settings). The router writes the report

@@ -14,6 +14,13 @@ DELAY_TOLERANCE = 0.10
 DELAY_SHARE = 0.95
 CAP_TOLERANCE = 0.05
 
+# Nets whose pins the ECO changed are left out, up to this share of the
+# compared nets, so that a large ECO cannot hide the estimate's misses
+ECO_SHARE = 0.05
+
+# A net counts as running on one layer when this share of its routed length is there
+LAYER_SHARE = 0.80
+
 # SPEF units against fF, kohm and ps
 CAP_UNITS = {"F": 1e15, "PF": 1e3, "FF": 1.0}
 RES_UNITS = {"OHM": 1e-3, "KOHM": 1.0}
@@ -152,6 +159,30 @@ def read_rc(path):
     return layers
 
 
+def read_wire_rc(path):
+    """set_wire_rc figures of an rc.tcl, in kohm/um and fF/um, by kind."""
+    wires = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) > 1 and words[0] == "set_wire_rc":
+                options = dict(zip(words[2::2], words[3::2]))
+                try:
+                    wires[words[1].lstrip("-")] = (float(options["-resistance"]), float(options["-capacitance"]))
+                except (KeyError, ValueError):
+                    raise InputError(f"{path}: cannot read '{line.strip()}'")
+    for kind in ("signal", "clock"):
+        if kind not in wires:
+            raise InputError(f"{path}: no set_wire_rc -{kind}")
+    return wires
+
+
+def quantiles(values, points=(0.1, 0.25, 0.5, 0.75, 0.9)):
+    if not values:
+        return [math.nan] * len(points)
+    return [float(numpy.quantile(values, point)) for point in points]
+
+
 def read_via_rc(path):
     """Cut resistance of an rc.tcl, in kohm per cut."""
     vias = {}
@@ -288,19 +319,39 @@ def main():
             raise InputError(f"no signal net over {MIN_LENGTH_UM:.0f} um in {args.data}/routed.tsv")
         print(f"correlation: {len(chosen)} signal nets over {MIN_LENGTH_UM:.0f} um routed")
 
+        # Leave out the nets whose pins differ between the global-route and
+        # final checkpoints, which the ECO changed
+        pins = {}
+        for kind in ("grt", "final"):
+            pins[kind] = {unescape(row["net"]): row["pins"]
+                          for row in read_table(os.path.join(args.data, f"pins_{kind}.tsv"))}
+        if not pins["final"]:
+            raise InputError(f"{args.data}/pins_final.tsv lists no nets")
+        changed = sorted(name for name in chosen if pins["grt"].get(name) != pins["final"].get(name))
+        chosen_count = len(chosen)
+        chosen -= set(changed)
+        print(f"correlation: {len(changed)} of them changed by the ECO")
+
+        # Clock nets without a rule, for the placement fit
+        rules = {unescape(row["net"]): row["rule"] for row in nets}
+        clocks = {unescape(row["net"]) for row in nets
+                  if row["type"] == "CLOCK" and not row["rule"] and length.get(unescape(row["net"]), 0.0) > 0
+                  and pins["grt"].get(unescape(row["net"])) == pins["final"].get(unescape(row["net"]))}
+        wire_rc = read_wire_rc(args.rc)
+
         # Every routed signal and clock net must be in each SPEF
         wired = {unescape(row["net"]) for row in nets
                  if row["type"] in ("SIGNAL", "CLOCK") and unescape(row["net"]) in routed}
         print(f"correlation: reading {args.extracted}")
         seen = set()
-        extracted = read_spef(args.extracted, chosen, seen=seen)
+        extracted = read_spef(args.extracted, chosen | clocks, seen=seen)
         spef_nets = {"extraction": seen}
         estimates = {}
         for kind, name in (("global_route", "global_route.spef"), ("placement", "placement.spef")):
             path = os.path.join(args.data, name)
             print(f"correlation: reading {path}")
             spef_nets[kind] = set()
-            estimates[kind] = read_spef(path, chosen, seen=spef_nets[kind])
+            estimates[kind] = read_spef(path, chosen | clocks, seen=spef_nets[kind])
         for kind, found in spef_nets.items():
             absent = sorted(wired - found)
             if absent:
@@ -349,6 +400,9 @@ def main():
     say("the slowest load of each SPEF network, loads at their Liberty capacitance, coupling grounded.")
     say(f"Nets: {len(results)} signal nets over {MIN_LENGTH_UM:.0f} um of routed length, "
         f"{len(undriven)} more without a single driver left out")
+    say(f"Nets changed by the ECO (other pins at the final checkpoint than at global route), left out: "
+        f"{len(changed)} of {chosen_count}, at most {ECO_SHARE * 100:.0f}% may be"
+        + (f" (first {', '.join(changed[:3])})" if changed else ""))
     say()
     say(f"{'estimate':14} {'delay within':>12} {'median':>8} {'mean':>8} {'cap ratio':>10} {'R ratio':>8}")
     summary = {}
@@ -451,6 +505,68 @@ def main():
     say("best matches each net's extracted total resistance and capacitance. They fit totals, not delay.")
     say()
 
+    # Spread of the per-net ratios, and the nets by layer and rule
+    say("Per-net spread over the compared nets, global-route estimate against extraction (10%, 25%,")
+    say("50%, 75% and 90% points):")
+    estimated_total = {name: sum(estimated_length[layer].get(name, 0.0) for layer in estimated_length)
+                       for name in names} if estimated_length else {}
+    spreads = [("cap ratio", [results[name]["global_route"][0] / results[name]["extracted"][0]
+                              for name in names if results[name]["extracted"][0] > 0]),
+               ("R ratio", [results[name]["global_route"][2] / results[name]["extracted"][2]
+                            for name in names if results[name]["extracted"][2] > 0])]
+    if estimated_total:
+        spreads.insert(0, ("length ratio", [estimated_total[name] / length[name] for name in names]))
+    for label, values in spreads:
+        say(f"  {label:13} " + " ".join(f"{value:6.3f}" for value in quantiles(values)))
+    if estimated_total:
+        close = sum(abs(estimated_total[name] / length[name] - 1.0) <= 0.05 for name in names)
+        say(f"  estimated length within 5% of routed: {close} of {len(names)} nets")
+    single = sum(sum(direction != "O" for _, direction in extracted[name].pins) == 1 for name in names)
+    say(f"  nets with one load: {single} of {len(names)}")
+    say()
+    say(f"Nets with {LAYER_SHARE * 100:.0f}% of their routed length on one layer, by layer and rule: extracted")
+    say("capacitance per um of routed length, and the timer's delay error")
+    say(f"{'layer':6} {'rule':12} {'nets':>5} {'set-up c':>9} {'c 10%':>7} {'c 25%':>7} {'c 50%':>7} {'c 75%':>7}"
+        f" {'c 90%':>7} {'err 25%':>8} {'err 75%':>8} {'within':>7}")
+    groups = collections.defaultdict(list)
+    for name in names:
+        layer, share = max(((key, value / length[name]) for key, value in routed[name].items()
+                            if not key.endswith(":cut")), key=lambda item: item[1])
+        if share >= LAYER_SHARE:
+            groups[layer, rules.get(name, "")].append(name)
+    for (layer, rule), members in sorted(groups.items(), key=lambda item: (int(item[0][0][1:]), item[0][1])):
+        per_um = [results[name]["extracted"][0] / length[name] for name in members]
+        member_errors = [timer_errors[name] for name in members if name in timer_errors]
+        inside = sum(abs(error) <= DELAY_TOLERANCE for error in member_errors)
+        low, high = quantiles(member_errors, (0.25, 0.75))
+        say(f"{layer:6} {rule or '-':12} {len(members):5d} {layers[layer][1]:9.4f} "
+            + " ".join(f"{value:7.4f}" for value in quantiles(per_um))
+            + f" {low * 100:+7.1f}% {high * 100:+7.1f}% {inside:7d}")
+    say()
+
+    # Placement estimate: set_wire_rc against each net's extracted totals,
+    # over its estimated length
+    say("Placement RC (set_wire_rc), fitted on the extraction over each net's estimated length:")
+    say(f"{'wires':7} {'nets':>5} {'length um':>10} {'set-up r':>9} {'fit r':>7} {'set-up c':>9} {'fit c':>7}")
+    placement_fit = {}
+    for kind, members in (("signal", names), ("clock", sorted(clocks))):
+        set_res, set_cap = wire_rc[kind]
+        members = [name for name in members if name in estimates["placement"]
+                   and estimates["placement"][name].total > 0 and name in extracted]
+        if not members:
+            say(f"{kind:7} {0:5d}")
+            continue
+        lengths = [estimates["placement"][name].total / set_cap for name in members]
+        fitted_res = fit([[value] for value in lengths], [sum(r for _, _, r in extracted[name].resistors)
+                                                          for name in members])[0]
+        fitted_cap = fit([[value] for value in lengths], [extracted[name].total for name in members])[0]
+        placement_fit[kind] = (fitted_res, fitted_cap)
+        say(f"{kind:7} {len(members):5d} {sum(lengths):10.0f} {set_res * 1e3:9.2f} {fitted_res * 1e3:7.2f}"
+            f" {set_cap:9.4f} {fitted_cap:7.4f}")
+    say("r in ohm/um and c in fF/um. Signal wires are the compared nets, clock wires every routed clock")
+    say("net without a rule.")
+    say()
+
     # Worst nets of the global-route estimate
     say("Worst nets of the global-route estimate:")
     say(f"{'net':44} {'um':>7} {'ext ps':>7} {'est ps':>7} {'error':>7} {'ext fF':>7} {'est fF':>7}")
@@ -475,6 +591,9 @@ def main():
         failures.append(f"delay share {within * 100:.1f}% below {DELAY_SHARE * 100:.0f}%")
     if abs(cap_ratio - 1.0) > CAP_TOLERANCE:
         failures.append(f"capacitance ratio {cap_ratio:.3f} outside 1 +/- {CAP_TOLERANCE}")
+    if len(changed) > ECO_SHARE * chosen_count:
+        failures.append(f"the ECO changed {len(changed)} of {chosen_count} compared nets, over the "
+                        f"{ECO_SHARE * 100:.0f}% that may be left out")
     say(f"correlation: {args.level} delay {within * 100:.1f}% of {len(results)} nets within "
         f"{DELAY_TOLERANCE * 100:.0f}%, capacitance ratio {cap_ratio:.3f}")
     for failure in failures:

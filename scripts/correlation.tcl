@@ -55,11 +55,12 @@ if {![info exists ::env(CORRELATION_PROBES)] || $::env(CORRELATION_PROBES)} {
 # List the nets by type and the load pins with their Liberty capacitance
 set pin_cap [dict create]
 set handle [open $out_dir/nets.tsv w]
-puts $handle "net\ttype"
+puts $handle "net\ttype\trule"
 set loads [open $out_dir/loads.tsv w]
 puts $loads "net\tpin\tcap_ff"
 foreach net [$block getNets] {
-    puts $handle "[$net getName]\t[$net getSigType]"
+    set rule [$net getNonDefaultRule]
+    puts $handle "[$net getName]\t[$net getSigType]\t[expr {$rule eq "NULL" ? "" : [$rule getName]}]"
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} { continue }
         set inst [$iterm getInst]
@@ -77,9 +78,25 @@ close $handle
 close $loads
 puts "correlation: wrote $out_dir/nets.tsv and loads.tsv"
 
+# List the pins of every net at both checkpoints, so that the comparison
+# can tell the nets that the ECO changed
+proc write_pins {block path} {
+    set handle [open $path w]
+    puts $handle "net\tpins"
+    foreach net [$block getNets] {
+        set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] : [[$iterm getMTerm] getName] }]
+        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+        puts $handle "[$net getName]\t[lsort $pins]"
+    }
+    close $handle
+}
+write_pins $block $out_dir/pins_grt.tsv
+
 # Measure the routed length on each layer and the cuts of every net
 set final [odb::dbDatabase_create]
 odb::read_db $final $level_dir/6_final.odb
+write_pins [[$final getChip] getBlock] $out_dir/pins_final.tsv
+puts "correlation: wrote $out_dir/pins_grt.tsv and pins_final.tsv"
 set handle [open $out_dir/routed.tsv w]
 puts $handle "net\tlayer\tlength_um"
 set decoder [odb::dbWireDecoder]

@@ -37,6 +37,12 @@ for level in cr_slice cr_top; do
     step correlation-$level env LEVEL=$level LEVEL_DIR=build/$level TECH_DIR=build/tech \
         openroad -no_init -no_splash -exit scripts/correlation.tcl
 done
+# The top's own spacing rules and its M6 at twice the pitch, which the
+# command holds only to the LEF's spacing
+step ndr-spacing-cr_top env LEVEL=cr_top LEVEL_DIR=build/cr_top NDR_RULES=clock_wide \
+    openroad -python -no_init -no_splash -exit scripts/ndr_spacing.py
+step track-spacing-cr_top env LEVEL=cr_top LEVEL_DIR=build/cr_top TRACK_SPACING="M6 0.096" \
+    openroad -python -no_init -no_splash -exit scripts/track_spacing.py
 for level in cr_slice cr_top; do
     step stage-margins-$level env LEVEL=$level LEVEL_DIR=build/$level TECH_DIR=build/tech \
         python3 scripts/stage_margins.py $level

@@ -92,6 +92,20 @@ set cts_far_distance 100.0
 # four to five times M7's resistance, about 95 ps a 115 um repeater stage.
 set grt_options {-critical_nets_percentage 30 -resistance_aware}
 
+# Lay M6 at twice its pitch, so that no two of its wires lie on neighbouring
+# tracks. A link's coupling was otherwise set by whether the router laid
+# it beside others: on r25's M6 links it ran from none to twice the wire's
+# ground capacitance, 0.10 to 0.29 fF/um. M6 carried 16% of its capacity
+# at global route.
+set link_track_layer M6
+set link_track_spread 2
+
+# Keep long nets off M2 in the strips. Repeater hops along them ran 80 to
+# 160 um on M2 (r25), at twice M4's resistance, because the router puts a
+# net on the lowest layer with room, and it has no lowest layer for one
+# signal net.
+set strip_layer_adjustment {M2 1.0}
+
 # Timing ECO on extracted wires. The repair times its new nets without
 # wires, so both margins keep 10 ps for their routing, which the top's long
 # strip nets make larger than the copy's. The route of the changed nets

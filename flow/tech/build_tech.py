@@ -28,7 +28,12 @@ LEVEL_LAYERS = {
 # each fitted on that level's own routed extraction (doc/correlation.rst).
 # The copy's set comes from the least-squares fit of r07, with the resistance
 # raised by the delay scale of 1.155. The top's set is the fit of r09 times
-# the fit of r17 against it, since r17 was routed on the r09 set. A layer
+# the fit of r17 against it, since r17 was routed on the r09 set, except the
+# capacitance of M6 and M7. M6 is laid at twice its pitch, where the kit's
+# extraction rules give a wire 0.095 fF/um alone, 0.111 with one neighbour
+# and 0.127 with two, against 0.267 between two neighbours at the default
+# pitch. M6 takes 0.12 fF/um, a lone link of r25 with its crossings, and
+# M7, which carries few signals, 0.13, the figure of r25's M7 nets. A layer
 # or cut that the level's compared nets do not use keeps the platform's
 # figures. V7 and V8 carry only the supply mesh.
 RC_FACTORS = {
@@ -38,9 +43,20 @@ RC_FACTORS = {
     },
     "cr_top": {
         "M2": (0.65, 0.89), "M3": (0.90, 0.85), "M4": (0.99, 0.82), "M5": (1.01, 0.89),
-        "M6": (1.01, 0.72), "M7": (1.17, 1.75),
+        "M6": (1.01, 0.68), "M7": (1.17, 0.88),
         "V1": 1.05, "V2": 1.06, "V3": 1.06, "V4": 1.08, "V5": 1.05, "V6": 1.10,
     },
+}
+
+# Placement RC (set_wire_rc) in ohm/um and fF/um, by level and kind, fitted
+# on the level's routed extraction over each net's estimated length. A level
+# or kind not listed keeps the platform's average for signals and the
+# level's M5 figures for clocks. The top's signal resistance is the fit on
+# the routed top of r26, and its capacitance that fit's 0.155 fF/um scaled
+# by 0.92, the fall of M6's figure from r26's 0.131 to the 0.12 of M6 at
+# twice its pitch.
+PLACEMENT_RC = {
+    "cr_top": {"signal": (18.4, 0.143)},
 }
 
 # Clock nets that the top routes at double spacing (the trunk, its balance
@@ -64,24 +80,33 @@ SETUP_MARGIN = {
     "cr_top": {"place": 22, "cts": -7, "grt": -16},
 }
 
-# Setup slack that the routed level must keep for sign-off, over the loss.
-# Each repair step works to its stage's margin plus this guard, so that the
-# routed level lands about 15 ps above zero. The top's guard also covers
-# flat timing, which in r20 timed eq_valid into u_slice0 48 ps slower than
-# the top's own view with the copy's abstract (-12 ps flat without the ECO's
-# hold buffer, +36 ps in the top's view). With a guard of 15 ps the tree's
-# repair worked to 8 ps and left that link 5.0 ps at the top.
-SETUP_GUARD = {"cr_slice": 15, "cr_top": 40}
+# Setup targets of each stage's repair in ps, set apart from the margins so
+# that a new margin does not move the slack it predicts. Each target is the
+# margin plus a guard that the routed level kept above zero, 15 ps on the
+# copy and 40 ps on the top, whose guard also covers flat timing: in r20 it
+# timed eq_valid into u_slice0 48 ps slower than the top's own view with the
+# copy's abstract (-12 ps flat without the ECO's hold buffer, +36 ps in the
+# top's view). With a guard of 15 ps the tree's repair worked to 8 ps and
+# left that link 5.0 ps at the top.
+SETUP_TARGET = {
+    "cr_slice": {"place": -10, "cts": 0, "grt": 10},
+    "cr_top": {"place": 62, "cts": 33, "grt": 24},
+}
 
 # Hold margins in ps. The copy lost 2 to 4 ps of fast-corner hold from the
 # tree and global route to extraction in r13 (22.8 and 20.5 ps repaired,
 # 18.6 ps routed), and flat timing of the top takes another 4 to 6 ps from
 # a block's registers. A margin of 20 ps leaves about 14 ps at the copy's
 # sign-off, which covers the flat loss twice. At 24 ps the copy took 5,930
-# hold buffers and 54.2% utilization (r13), and at 30 ps 7,697 (r11).
+# hold buffers and 54.2% utilization (r13), and at 30 ps 7,697 (r11). The
+# top's routed hold at FF came out 3 ps under its global route's (r25), and
+# the ECO repaired it to 20 ps with 56 buffers. With 40 slew buffers in the
+# same round, that took its setup from 92.7 to 65.0 ps. Its global route
+# works to 28 ps, so that the ECO finds no hold to repair and the routed
+# slack follows the stages' figures.
 HOLD_MARGIN = {
     "cr_slice": {"cts": 20, "grt": 20},
-    "cr_top": {"cts": 20, "grt": 18},
+    "cr_top": {"cts": 20, "grt": 28},
 }
 
 MACROS = ["fakeregfile_128x64"]
@@ -241,12 +266,20 @@ def main():
             rc.append(f"set_layer_rc -layer M{number} -resistance {rcx_resistance(rules, number):.6e}")
         for via, resistance in vias.items():
             rc.append(f"set_layer_rc -via {via} -resistance {resistance * factors.get(via, 1.0):.6e}")
-        rc.append("# Signal wires before global route: the platform's average over its layers")
-        rc.append("set_wire_rc -signal -resistance {:.6e} -capacitance {:.6e}".format(*wires["signal"]))
-        rc.append("# Clock wires run on M5, not at the platform's 51 ohm/um average")
         clock_res, clock_cap = factors.get("M5", (1.0, 1.0))
-        rc.append("set_wire_rc -clock -resistance {:.6e} -capacitance {:.6e}".format(
-            layers["M5"][0] * clock_res, layers["M5"][1] * clock_cap))
+        placement = {
+            "signal": ("Signal wires before global route: the platform's average over its layers",
+                       wires["signal"]),
+            "clock": ("Clock wires run on M5, not at the platform's 51 ohm/um average",
+                      (layers["M5"][0] * clock_res, layers["M5"][1] * clock_cap)),
+        }
+        for kind, (note, (resistance, capacitance)) in placement.items():
+            if kind in PLACEMENT_RC.get(level, {}):
+                note = f"{kind.capitalize()} wires before global route: fitted on this level's routed extraction"
+                resistance, capacitance = PLACEMENT_RC[level][kind]
+                resistance *= 1e-3
+            rc.append(f"# {note}")
+            rc.append(f"set_wire_rc -{kind} -resistance {resistance:.6e} -capacitance {capacitance:.6e}")
         if level in SPACED_CLOCK_FACTORS:
             spaced_res, spaced_cap = SPACED_CLOCK_FACTORS[level]
             rc.append("# Clock nets at double spacing, for the trunk's balance")
@@ -258,8 +291,7 @@ def main():
         # Repair margins of the level
         margins = [f"# Setup margins, repair targets and hold margins of {level} in ps, written by flow/tech/build_tech.py"]
         margins += [f"set tech_setup_margin({stage}) {value}" for stage, value in SETUP_MARGIN[level].items()]
-        margins += [f"set tech_setup_target({stage}) {value + SETUP_GUARD[level]}"
-                    for stage, value in SETUP_MARGIN[level].items()]
+        margins += [f"set tech_setup_target({stage}) {value}" for stage, value in SETUP_TARGET[level].items()]
         margins += [f"set tech_hold_margin({stage}) {value}" for stage, value in HOLD_MARGIN[level].items()]
         with open(os.path.join(args.out, f"margins_{level}.tcl"), "w") as handle:
             handle.write("\n".join(margins) + "\n")
