@@ -74,6 +74,16 @@ if {$setup < $tech_setup_target(grt) || $hold < $tech_hold_margin(grt)} {
     detailed_placement
     global_connect
     global_route -end_incremental -congestion_report_file $congestion
+
+    # Route every net again where the incremental route left overflow, since
+    # it does not iterate on congestion. On the top with M6 at twice its
+    # pitch (r28) it left three column edges over by one and setup at
+    # -9.6 ps, where the full route cleared them with setup at 10.9 ps.
+    if {[file exists $congestion] && [file size $congestion] > 0} {
+        global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion \
+            -verbose {*}$grt_options
+        puts "grt: incremental route left overflow, routed every net again"
+    }
     estimate_parasitics -global_routing
     puts "grt: repaired, [slack_summary]"
 }

@@ -337,3 +337,31 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 12,333 with its buffers
      - 1,415
      - 78.2% of the core, copies included
+   * - r26
+     - cr_top
+     - 9febf36 (the flow of 94724b5) in a fresh clone, on the copy rebuilt in this session
+       (r15's figures); read for correlation
+     - ECO route stopped in its ninth attempt, one M3 corner-spacing marker found again from
+       the third; correlation 17.9% of 1,753 nets before the ECO
+     - +92.7 before the ECO, +65.0 after its repair (SS, flow)
+     - 0
+     - +9.9 before the ECO (FF, flow)
+     - 0
+     - 1 marker left in the ECO
+     - 12,213 at the tree
+     - 1,402
+     - 78.2% of the core, copies included
+   * - r27
+     - cr_top
+     - 34f9df7's parent in the working tree: links over 20 um with a rule of five times the
+       spacing on M6 and M7
+     - global route stopped with GRT-0228 with the rule before it; with the rule after it,
+       detailed routing stopped at a tenth of its first pass (about four times r26's time)
+     - +137.2 at placement, +32.1 at global route (SS, flow)
+     - 0
+     - +17.2 (FF, global route)
+     - 0
+     - not routed
+     - 11,969 at global route
+     - 1,367
+     - 78.1% of the core, copies included

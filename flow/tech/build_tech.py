@@ -98,15 +98,10 @@ SETUP_TARGET = {
 # 18.6 ps routed), and flat timing of the top takes another 4 to 6 ps from
 # a block's registers. A margin of 20 ps leaves about 14 ps at the copy's
 # sign-off, which covers the flat loss twice. At 24 ps the copy took 5,930
-# hold buffers and 54.2% utilization (r13), and at 30 ps 7,697 (r11). The
-# top's routed hold at FF came out 3 ps under its global route's (r25), and
-# the ECO repaired it to 20 ps with 56 buffers. With 40 slew buffers in the
-# same round, that took its setup from 92.7 to 65.0 ps. Its global route
-# works to 28 ps, so that the ECO finds no hold to repair and the routed
-# slack follows the stages' figures.
+# hold buffers and 54.2% utilization (r13), and at 30 ps 7,697 (r11).
 HOLD_MARGIN = {
     "cr_slice": {"cts": 20, "grt": 20},
-    "cr_top": {"cts": 20, "grt": 28},
+    "cr_top": {"cts": 20, "grt": 18},
 }
 
 MACROS = ["fakeregfile_128x64"]
