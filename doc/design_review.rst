@@ -386,9 +386,11 @@ The correlation of the top's wire estimate was read net by net on a rebuild of r
      - The ECO repaired hold that routing had lost and took 28 ps of setup with it, so the
        routed slack moved away from what the stages predicted.
      - medium
-     - The top's global route repairs hold to 28 ps, over the ECO's 20 ps and the 3 ps lost
-       in routing.
-     - r28: the ECO's figures before and after its repair
+     - Open. A hold margin of 28 ps at the top's global route, over the ECO's 20 ps and the
+       3 ps lost in routing, kept that stage's repair on 399 endpoints for over 17 minutes
+       without an iteration (r28), and r26's global route had repaired none of its 21
+       endpoints at 18 ps, so the margin stays at 18 ps.
+     - not covered
    * - D6
      - A stage's repair target was its margin plus a guard, so a new margin moved the slack
        that it was meant to predict.
