@@ -246,9 +246,22 @@ median, with 1.73 times their resistance, because the top's links run on M6 at 1
      - 165
      - 19.49, 0.1527
      - 28.56, 0.1423
+   * - ``cr_top``, r28 before its ECO
+     - signal
+     - 1,649
+     - 18.40, 0.1430
+     - 23.23, 0.1644
+   * - 
+     - clock
+     - 173
+     - 19.49, 0.1527
+     - 32.98, 0.1401
 
 The top takes the fitted signal resistance, 18.4 ohm/um, and 0.143 fF/um, the fit scaled by
-0.92 for M6's fall from 0.131 fF/um in r26 to 0.12 at twice the pitch. Its clock wires keep
+0.92 for M6's fall from 0.131 fF/um in r26 to 0.12 at twice the pitch. Fitted again on r28,
+whose strip hops run on M4 instead of M2, the figures are 23.2 ohm/um and 0.164 fF/um, so
+the set-up's placement estimate is now optimistic (median -31.7%), and the next rebuild
+takes r28's fit. Its clock wires keep
 the M5 figures, because the register tree is balanced on them and their estimate matched
 the extracted arrivals within a few ps (``doc/floorplan.rst``), while the fit is dominated by
 short leaf nets with their via stacks. The copy keeps the platform's average. Its fit would
@@ -283,6 +296,28 @@ Figures
      - 17.4%
      - 17.1%
      - 1.006
+   * - ``cr_top``, r26 (r25 rebuilt, before its ECO)
+     - 1,753
+     - 17.9%
+     - 17.2%
+     - 0.972
+   * - ``cr_top``, r28 (M6 at twice its pitch, before its ECO)
+     - 1,649
+     - 23.3%
+     - 22.1%
+     - 0.961
+
+r26 and r28 are read against the flow's extraction of the routed top before the ECO
+(``5_2_route.spef``), with the routed checkpoint in place of the final one, because neither
+run reached its final checkpoint. On r28 the top's M6 links form one group of extracted
+capacitance, 0.101 to 0.120 fF/um from the 10% to the 90% point, where r26's ran from 0.101
+to 0.185 in two groups (``runs/r28_top_link_pitch.rst``). What limits the top now:
+
+* M6's figure (0.120 fF/um) lies 12% above the group's median of 0.107.
+* The strip hops run on M4 at the default pitch, side by side, and M4's 175 nets fall into
+  two groups again (0.128 to 0.226 fF/um against 0.155), with 12 of them within 10%.
+* Within one capacitance group the timer's error still spreads over 26 points in its middle
+  half, from resistance, cuts and pin-access wiring that vary from net to net.
 
 .. list-table:: Delay within 10% on ``cr_slice``, by attempt
    :header-rows: 1

@@ -364,17 +364,20 @@ The correlation of the top's wire estimate was read net by net on a rebuild of r
      - medium
      - M6 is laid at twice its pitch at the top, so no two of its wires lie on neighbouring
        tracks, and its capacitance figure is that of the wider pitch.
-     - r28: correlation report, M6 group; ``scripts/track_spacing.py`` on the routed top
+     - r28 before its ECO: M6 links 0.101 to 0.120 fF/um (r26 0.101 to 0.185);
+       ``scripts/track_spacing.py`` passes on the routed top
    * - D2
      - Repeater hops along the strips ran 80 to 160 um on M2, at twice M4's resistance.
      - low
      - The top's global route takes M2's capacity away in the strips.
-     - r28: correlation report, M2 group
+     - r28 before its ECO: 13 nets mostly on M2 (r26 87); the hops now pack on M4, which
+       stays open
    * - D3
      - The placement estimate was the platform's average and read the top's nets 71.6% slow.
      - medium
      - The top's signal wires take a placement RC fitted on its own extraction.
-     - r28: stage margins and the placement row of the correlation report
+     - r28: the fit on r28 (23.2 ohm/um, 0.164 fF/um) differs from the one applied, so the
+       next rebuild takes it; stage margins not yet derived
    * - D4
      - Nets that the ECO changed had no extracted wire delay at their old loads and counted
        as misses, while the notes said they were left out.

@@ -168,7 +168,10 @@ then serves every link within about 14%.
 The wider pitch costs half of M6's tracks. M6 carried 16% of its routing capacity at
 global route in r26, so the halved layer carries about a third, and the global router is
 given the halved capacity by a layer adjustment of 0.5, since it counts capacity from the
-layer's own pitch. The copies' straps on M6 take their place as before. A non-default rule
+layer's own pitch. On the routed top of r28 the links on M6 formed one group, 0.101 to
+0.120 fF/um, no two M6 wires ran side by side closer than one free track
+(``scripts/track_spacing.py``), and the detailed router took 50 minutes with no
+violation left, against 40 minutes in r26. The copies' straps on M6 take their place as before. A non-default rule
 of wider spacing on the links was tried first (run r27). The global router counted a rule
 on M6 and M7 against M2 as well, so that M2's demand rose by half and single gcell edges
 of capacity 3 read a usage of 202, and at five times the spacing it stopped with
@@ -183,7 +186,10 @@ The strips are kept free of long runs on M2. Repeater hops along the strips ran 
 segment on the lowest layer with room and offers no lowest layer for a single signal net.
 The global-route stage therefore takes all of M2's capacity away in both strips
 (``strip_layer_adjustment``), between the core's edges and the copies, so the hops run on
-M4 and M6. Cells in a strip still reach their pins on M1 and M2.
+M4 and M6. Cells in a strip still reach their pins on M1 and M2. In r28 the long nets with
+more than half their route on M2 fell from 166 to 45, and their M4 route rose from 32 to
+76 mm. On M4, at its own pitch, the hops lie side by side, and their capacitance falls
+into two groups as the M6 links did, which the next rebuild must answer in the strips.
 
 Power
 -----

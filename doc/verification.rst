@@ -314,7 +314,9 @@ What sign-off leaves open
 -------------------------
 
 The sign-off command passes a group with a note where it left part of the question out or
-estimated it. The notes of the copy's run in this release and what stands in for each:
+estimated it. The notes below are those of the copy's sign-off run on the copy rebuilt for
+release 1.1, whose figures equal r15's, with what stands in for each. The top's notes
+were not read on that work, because its top has not yet reached sign-off.
 
 .. list-table::
    :header-rows: 1

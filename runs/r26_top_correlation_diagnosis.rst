@@ -83,8 +83,21 @@ routed slack that the stages predict moved by 28 ps in the ECO. Its route did no
 converge: a corner-spacing marker on M3 between ``_0234_`` and ``east_s2_x[35]`` at
 (496.64, 85.15) was found again in every check from the third attempt to the eighth, and
 the run was stopped in its ninth attempt, so this run has no final checkpoint. r25 cleared
-its last marker in the seventh. The marker lies where the ECO's hold buffer ``hold11535``,
-which takes ``_0234_``, abuts the flip-flop ``u_ring_node.address[1]`` that drives it.
+its last marker in the seventh.
+
+The marker's cause was read from the ECO's checkpoint before routing
+(``5_3_eco_repair.odb``). The ECO placed its hold buffer ``hold11535``, which takes
+``_0234_``, in the row above the flip-flop ``u_ring_node.address[1]`` that drives it, with
+its west edge on the flip-flop's east edge (x = 496.638 um). ``_0234_`` climbs between the
+two on M3 on the track at x = 496.629 um. On the next track, at x = 496.665 um, the held
+net ``east_s2_x[35]`` has a short M3 jog from y = 85.155 to 85.269 um between two M4 runs.
+The corner of ``_0234_``'s M3 stub at (496.638, 85.147) then lies 0.018 um across and
+0.008 um below the corner of that jog, inside M3's corner spacing. Every check from the third
+attempt found the pair at the same coordinates, also after the ECO's rule for a pair found
+twice had both nets routed again. The geometry therefore appears to follow from where the
+two cells' pins lie, and not from the routing order; this was read from the databases, not
+tried. Moving the ECO's buffer by a site or two would change it, and the flow does not do
+that yet.
 
 What followed
 -------------

@@ -55,3 +55,84 @@ the incremental route leaves overflow.
 The detailed router ran on the stage's checkpoint as it was, with its three overflowing
 edges, to measure the wider pitch. It took 1 minute 42 s for the first tenth of its first
 pass on 10 threads, as r26 did.
+
+The detailed route ended with no violation, no antenna net and no open net in 2,987 s on 10
+threads (r26: 40 minutes), after 3,993, 354 and 112 violations in its first passes
+(r26: 2,465 and 158).
+
+Correlation before the ECO
+--------------------------
+
+The correlation script on the global-route checkpoint against the flow's extraction of the
+routed top (``5_2_route.spef``), as in r26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r26
+     - r28
+   * - compared nets
+     - 1,753
+     - 1,649
+   * - timer's wire delay within 10%
+     - 17.9%
+     - 23.3%
+   * - capacitance ratio
+     - 0.972
+     - 0.961
+   * - middle half of the per-net capacitance ratio
+     - 0.795 to 1.258
+     - 0.854 to 1.172
+   * - M6 nets (over 80% on M6), extracted fF/um at 10, 25, 50, 75 and 90%
+     - 974: 0.101, 0.103, 0.110, 0.175, 0.185
+     - 514: 0.101, 0.103, 0.107, 0.117, 0.120
+   * - M6 nets, middle half of the timer's error, and nets within 10%
+     - -39.6% to +23.5%, 177
+     - -9.0% to +17.3%, 123
+   * - M4 nets, extracted fF/um at 10, 50 and 90%
+     - 72: 0.155, 0.185, 0.226
+     - 175: 0.128, 0.190, 0.226
+   * - M4 nets, middle half of the timer's error, and nets within 10%
+     - -46.5% to -27.0%, 3
+     - -46.3% to -21.9%, 12
+   * - M2 nets
+     - 87
+     - 13
+   * - placement estimate, median delay error
+     - +71.6%
+     - -31.7%
+
+M6 now holds one group of links, from 0.101 to 0.120 fF/um, as the wider pitch was meant
+to give. Its set-up figure of 0.120 sits at the top of that group, 12% above its median of
+0.107, and its least-squares fit is 0.110. The strip hops that left M2 now run on M4 at
+the default pitch, where they lie side by side and fall into two groups again (0.128 to
+0.226 fF/um) against 0.155 in the set-up, so M4 now holds the largest share of misses.
+Even within the one M6 group, the timer's error spreads over 26 points in its middle half,
+wider than the spread of capacitance, because resistance, the cuts and the pin-access
+wiring at each end vary from net to net as well. The placement fit on r28 is 23.2 ohm/um
+and 0.164 fF/um for signals and 33.0 ohm/um and 0.140 fF/um for the clock wires.
+
+The wider pitch was kept: ``scripts/track_spacing.py`` on the routed top finds no two M6
+wires side by side closer than 0.096 um, the smallest gap being exactly one free track,
+and fails r26's routed top with 2,014 pairs at 0.032 um. The trunk's ``clock_wide`` nets
+kept their rule on M4 to M7 (``scripts/ndr_spacing.py``, 87 nets, no violating pair).
+
+What was not done
+-----------------
+
+This run is a measurement, not a release candidate: its global-route checkpoint is the one
+with three overflowing edges, which the flow now routes again in full, and the ECO, the
+final checkpoint and sign-off did not run on it within this session unless a later
+section says so. The stage margins were not derived again. The next run takes M6 to its
+routed median and M4 to its fit, and must treat M4 in the strips as M6 was treated.
+
+The ECO
+-------
+
+The ECO's repair step ran on the routed top. Before it the flow's extraction gave setup at
+SS of -77.1 ps with 142 slew violations (r26: +92.7 ps and 27), because the strip hops and
+links that moved to M4 and to detours carry more capacitance than their estimate. The
+repair inserted 116 slew buffers and the ECO's own buffers on long nets, resized 9 cells
+for setup and added 42 hold buffers, after which it read setup +52.4 ps and hold at FF
++20.0 ps with no slew violation, with 676 nets to route (r26: 322).

@@ -43,11 +43,12 @@ layer = db.getTech().findLayer(layer_name)
 if layer is None:
     fail(f"no layer {layer_name}")
 unit = block.getDbUnitsPerMicron()
+horizontal = layer.getDirection() == "HORIZONTAL"
 least = round(least_um * unit)
 cell = int(CELL_UM * unit)
 grid = block.findTrackGrid(layer)
 pitch = grid.getGridPatternY(0)[2] if grid and grid.getNumGridPatternsY() else 0
-say(f"{layer_name} tracks every {pitch / unit:.3f} um, least gap {least_um:.3f} um")
+say(f"{layer_name} tracks every {pitch / unit:.3f} um, least gap {least_um:.3f} um between wires side by side")
 
 
 # Collect the wire segments and via metal of each signal and clock net on the layer
@@ -104,6 +105,12 @@ for number, (net_id, net_name, box) in enumerate(shapes):
                 if other in seen or other_id <= net_id:
                     continue
                 seen.add(other)
+                # Measure only wires that run side by side, since two nets
+                # that end on one track couple across their ends alone
+                run = min(box[2], other_box[2]) - max(box[0], other_box[0])
+                if horizontal and run <= 0 or not horizontal and \
+                        min(box[3], other_box[3]) - max(box[1], other_box[1]) <= 0:
+                    continue
                 dx = max(box[0] - other_box[2], other_box[0] - box[2], 0)
                 dy = max(box[1] - other_box[3], other_box[1] - box[3], 0)
                 gap = math.hypot(dx, dy)
