@@ -384,7 +384,8 @@ The correlation of the top's wire estimate was read net by net on a rebuild of r
      - low
      - The script leaves out a net whose pins differ between the global-route and final
        checkpoints, at most 5% of the compared nets, and fails above that.
-     - ``tests/cases/correlation_eco_share.sh``
+     - ``tests/cases/correlation_eco_share.sh``; r28, whose ECO changed 147 of 1,572 compared
+       nets and which the script failed
    * - D5
      - The ECO repaired hold that routing had lost and took 28 ps of setup with it, so the
        routed slack moved away from what the stages predicted.

@@ -118,15 +118,6 @@ wires side by side closer than 0.096 um, the smallest gap being exactly one free
 and fails r26's routed top with 2,014 pairs at 0.032 um. The trunk's ``clock_wide`` nets
 kept their rule on M4 to M7 (``scripts/ndr_spacing.py``, 87 nets, no violating pair).
 
-What was not done
------------------
-
-This run is a measurement, not a release candidate: its global-route checkpoint is the one
-with three overflowing edges, which the flow now routes again in full, and the ECO, the
-final checkpoint and sign-off did not run on it within this session unless a later
-section says so. The stage margins were not derived again. The next run takes M6 to its
-routed median and M4 to its fit, and must treat M4 in the strips as M6 was treated.
-
 The ECO
 -------
 
@@ -136,3 +127,43 @@ links that moved to M4 and to detours carry more capacitance than their estimate
 repair inserted 116 slew buffers and the ECO's own buffers on long nets, resized 9 cells
 for setup and added 42 hold buffers, after which it read setup +52.4 ps and hold at FF
 +20.0 ps with no slew violation, with 676 nets to route (r26: 322).
+
+Its route met 34 corner-spacing markers on M3 against held nets at the first check, most of
+them in the south strip, then 22, 6, 3, 3 and 3 in the next checks, and none at the seventh,
+so the route took seven attempts. Unlike r26, no pair came back after both its nets were
+routed again; each check found new pairs next to the nets routed in the attempt before. The
+final checkpoint was extracted with setup at SS of +48.1 ps and hold at FF of +19.7 ps
+(flow's figures; the estimate read +13.7 ps).
+
+The correlation script on the final checkpoint:
+
+.. code-block:: text
+
+    Nets changed by the ECO (other pins at the final checkpoint than at global route), left out: 147 of 1572, at most 5% may be
+    correlation: cr_top delay 29.9% of 1425 nets within 10%, capacitance ratio 1.053
+    correlation: FAIL the ECO changed 147 of 1572 compared nets, over the 5% that may be left out
+
+The ECO changed 9.3% of the compared nets, so the script fails on the rule that a large ECO
+may not hide the estimate's misses, as it should. On the nets it kept, 29.9% are within 10%
+and the capacitance ratio is 1.053. The M6 links keep their one group (513 nets, 0.101 to
+0.121 fF/um), and M4's 136 nets read 0.118 to 0.201 fF/um.
+
+The stage margins of the set-up, which were measured on r19, against this run::
+
+    place  3_place     117.5    22.0        95.5     48.1       +47.4
+    cts    4_cts        28.3    -7.0        35.3     48.1       -12.8
+    grt    5_1_grt      -9.6   -16.0         6.4     48.1       -41.7
+
+New margins were not taken from this run: its global-route figure comes from the checkpoint
+that the flow now routes again in full, and the next rebuild takes the placement fit of
+this run (20.6 ohm/um and 0.140 fF/um on the final checkpoint), which moves the placement
+and tree figures. The margins have to be measured on a rebuild whose placement RC then
+stays fixed, and checked on the one after it.
+
+What was not done
+-----------------
+
+This run is a measurement, not a release candidate: its global-route checkpoint is the one
+with three overflowing edges, which the flow now routes again in full. No GDS was written,
+and of sign-off only the slack, clocks and routing groups ran (below). The next run takes M6
+to its routed median and M4 to its fit, and must treat M4 in the strips as M6 was treated.

@@ -369,13 +369,15 @@ area without SRAMs and taps. The record of each run is beside this file.
      - cr_top
      - 34f9df7 with the global route's hold margin at 18 ps: M6 at twice its pitch, M2 kept
        from the strips, placement RC fitted on r26; global route and detailed route by hand
-     - detailed route clean; correlation before the ECO 23.3% of 1,649 nets (r26 17.9%);
-       ECO not run
-     - +117.5 at placement, +28.3 after the tree, -9.6 at global route (SS, flow)
-     - -9.6 at global route
-     - +9.3 (FF, global route)
+     - routed clean, ECO clean after seven attempts; correlation 23.3% of 1,649 nets before
+       the ECO (r26 17.9%), 29.9% of 1,425 after it, failed on the ECO rule (9.3% of nets
+       changed); sign-off's slack, clocks and routing groups only
+     - -77.1 before the ECO, +48.1 after it (SS, flow); +117.5 at placement, +28.3 after the
+       tree, -9.6 at global route
+     - 0
+     - +19.7 (FF, flow, after the ECO)
      - 3 edges over by one after the repair's incremental route
-     - 0 (router)
+     - 0 (router, ECO check)
      - 11,591 at global route
      - 1,371
      - 78.1% of the core, copies included
