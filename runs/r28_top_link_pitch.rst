@@ -160,10 +160,33 @@ this run (20.6 ohm/um and 0.140 fF/um on the final checkpoint), which moves the 
 and tree figures. The margins have to be measured on a rebuild whose placement RC then
 stays fixed, and checked on the one after it.
 
+Sign-off, in part
+-----------------
+
+``signoff run signoff/cr_top.toml --only slack,clocks,routing`` on the final checkpoint, with
+its own ``--out``::
+
+    PASS  slack        30 of 30 items passed, 163 s
+    PASS  clocks       16 of 16 items passed, 260 s
+    FAIL  routing      5 of 6 items passed, 729 s
+            fail rules/Corner_Spacing/M3: 5 in .../routing/violations.txt: cor_block_phase[15] and cor_block_phase[25] at 444.807 5.227 um, cor_block_phase[23] and net9839 at 453.771 5.515 um, cor_block_phase[63] and net5965 at 572.319 5.659 um and 2 more
+
+Setup at SS is +49.4 ps (``eq_valid`` to ``u_slice7/in_valid``), hold +46.7 ps at SS and
++19.8 ps at FF, and the port registers of ``clk`` lie within 24.6 ps of the mean at SS and
+35.0 ps at FF (at most 50). The five corner-spacing markers on M3 (the other two are
+``cor_nco_freq[0]`` and ``net6790`` at (449.775, 1.709) and ``est_phase[11]`` and
+``net9861`` at (178.623, 3.115)) all lie in the south strip, and each is between a net that
+the ECO routed and a held one, the kind that the ECO's own check is there to find. That
+check, with the router's rule engine in four areas around the ECO's nets, found none at its
+seventh attempt; whether its areas missed these places or the two engines read M3's corner
+spacing differently there was not found out in this session.
+The strip hops that r28 moves from M2 to M4 climb through M3 beside the strip's cells, which
+makes such corners more frequent there. This is open for the next run.
+
 What was not done
 -----------------
 
 This run is a measurement, not a release candidate: its global-route checkpoint is the one
 with three overflowing edges, which the flow now routes again in full. No GDS was written,
-and of sign-off only the slack, clocks and routing groups ran (below). The next run takes M6
+and of sign-off only the slack, clocks and routing groups ran (above). The next run takes M6
 to its routed median and M4 to its fit, and must treat M4 in the strips as M6 was treated.
