@@ -56,6 +56,12 @@ The detailed router ran on the stage's checkpoint as it was, with its three over
 edges, to measure the wider pitch. It took 1 minute 42 s for the first tenth of its first
 pass on 10 threads, as r26 did.
 
+.. image:: cr_top_r28_route.png
+   :alt: cr_top of r28 routed: the M6 links over the copies at twice the pitch
+
+The picture is the final checkpoint of r28, drawn by ``flow/picture.tcl`` and reduced by
+``flow/png_palette.py``, as ``make picture`` does for the README's.
+
 The detailed route ended with no violation, no antenna net and no open net in 2,987 s on 10
 threads (r26: 40 minutes), after 3,993, 354 and 112 violations in its first passes
 (r26: 2,465 and 158).
