@@ -574,8 +574,12 @@ if {$step eq "extract"} {
         close $handle
         foreach {match type sources where} [regexp -all -inline \
             {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+            # Keep the names escaped as the database and the ECO's net list
+            # write them. Unescaped, a bus bit such as cor_block_phase[25]
+            # matched no ECO net, and r28's five markers between its link nets
+            # and held nets were dropped.
             set nets [lsort -unique [lmap word [regexp -all -inline {net:\S+} $sources] {
-                string map {\\ {}} [string range $word 4 end] }]]
+                string range $word 4 end }]]
             if {[llength $nets] < 2} continue
             if {![llength [lmap name $nets { if {[dict exists $eco_nets $name]} { set name } else continue }]]} continue
             lappend markers [list $type $nets $where]
@@ -628,7 +632,12 @@ if {$step eq "extract"} {
         puts "eco: [llength $markers] markers, [dict size $reroute] nets to route again in attempt [expr {$attempt + 1}]"
         exit
     }
-    if {[llength $markers]} { puts "eco: [llength $markers] markers left after the last attempt" }
+    # Stop with the markers left, since sign-off's routing check finds them
+    # too. The checkpoint is kept under its own name to read them from.
+    if {[llength $markers]} {
+        save_stage 5_3_eco_markers
+        error "eco: [llength $markers] markers left after the last attempt"
+    }
 
     # Count the open nets and the antenna rule breaks
     set open_nets 0

@@ -2,12 +2,11 @@
 
 # Thread counts. The flow repeats exactly at a fixed thread count, so each
 # level's stages default to the counts of its signed-off run: the copy of
-# r15 on 8 threads, and the top of r22 on 5 up to global route and on 10
-# from detailed routing on. STAGE_THREADS on the command line sets every
+# r15 on 8 threads, and the top from r29 on 10. STAGE_THREADS on the command line sets every
 # stage to one count, and STAGE_CPUS the cores that the stages are pinned
 # to; by default as many cores as threads, counted down from core 14.
 ifeq ($(LEVEL),cr_top)
-EARLY_THREADS := 5
+EARLY_THREADS := 10
 LATE_THREADS := 10
 else
 EARLY_THREADS := 8

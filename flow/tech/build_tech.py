@@ -29,11 +29,13 @@ LEVEL_LAYERS = {
 # The copy's set comes from the least-squares fit of r07, with the resistance
 # raised by the delay scale of 1.155. The top's set is the fit of r09 times
 # the fit of r17 against it, since r17 was routed on the r09 set, except the
-# capacitance of M6 and M7. M6 is laid at twice its pitch, where the kit's
-# extraction rules give a wire 0.095 fF/um alone, 0.111 with one neighbour
-# and 0.127 with two, against 0.267 between two neighbours at the default
-# pitch. M6 takes 0.12 fF/um, a lone link of r25 with its crossings, and
-# M7, which carries few signals, 0.13, the figure of r25's M7 nets. A layer
+# capacitance of M4, M6 and M7. M6 is laid at twice its pitch, where the
+# kit's extraction rules give a wire 0.095 fF/um alone, 0.111 with one
+# neighbour and 0.127 with two, against 0.267 between two neighbours at the
+# default pitch. M6 takes 0.107 fF/um, the median of r28's 514 links at that
+# pitch (0.101 to 0.120), and M7, which carries few signals, 0.13, the figure
+# of r25's M7 nets. M4 keeps the platform's 0.189 fF/um, the median of r28's
+# strip hops there (0.190), which moved up from M2 with its strips closed. A layer
 # or cut that the level's compared nets do not use keeps the platform's
 # figures. V7 and V8 carry only the supply mesh.
 RC_FACTORS = {
@@ -42,8 +44,8 @@ RC_FACTORS = {
         "V1": 1.08, "V2": 1.08, "V3": 1.08, "V4": 1.08,
     },
     "cr_top": {
-        "M2": (0.65, 0.89), "M3": (0.90, 0.85), "M4": (0.99, 0.82), "M5": (1.01, 0.89),
-        "M6": (1.01, 0.68), "M7": (1.17, 0.88),
+        "M2": (0.65, 0.89), "M3": (0.90, 0.85), "M4": (0.99, 1.00), "M5": (1.01, 0.89),
+        "M6": (1.01, 0.61), "M7": (1.17, 0.88),
         "V1": 1.05, "V2": 1.06, "V3": 1.06, "V4": 1.08, "V5": 1.05, "V6": 1.10,
     },
 }
@@ -51,12 +53,15 @@ RC_FACTORS = {
 # Placement RC (set_wire_rc) in ohm/um and fF/um, by level and kind, fitted
 # on the level's routed extraction over each net's estimated length. A level
 # or kind not listed keeps the platform's average for signals and the
-# level's M5 figures for clocks. The top's signal resistance is the fit on
-# the routed top of r26, and its capacitance that fit's 0.155 fF/um scaled
-# by 0.92, the fall of M6's figure from r26's 0.131 to the 0.12 of M6 at
-# twice its pitch.
+# level's M5 figures for clocks. The top's signal figures are the fit on
+# r28's final extraction, the first top with M6 at twice its pitch. Its
+# clock fit (33.0 ohm/um and 0.140 fF/um, mostly the leaf nets' cuts and pin
+# access) is not applied: the tree builder spaces its buffers by this
+# figure, and the trunk is balanced on the copies' latency with the spaced
+# factors below, so a change moves the port registers' skew, which needs a
+# rebuild of its own to check.
 PLACEMENT_RC = {
-    "cr_top": {"signal": (18.4, 0.143)},
+    "cr_top": {"signal": (20.6, 0.140)},
 }
 
 # Clock nets that the top routes at double spacing (the trunk, its balance
@@ -73,11 +78,13 @@ SPACED_CLOCK_FACTORS = {
 # routed and extracted level, measured on the last rebuild of that level.
 # The copy gained from every stage in r13 (-10.8, 1.5 and 7.8 ps at
 # placement, tree and global route against 14.3 ps routed), so its margins
-# are negative. The top's are r19's: 63.5, 34.6 and 25.4 ps at placement,
-# tree and global route against 41.9 ps routed and extracted.
+# are negative. The top's are r28's: 117.5, 28.3 and 10.9 ps at placement,
+# tree and global route against 48.1 ps routed and extracted after the ECO.
+# Its global-route figure is that of its checkpoint routed again in full,
+# as the flow now does where the incremental route leaves overflow.
 SETUP_MARGIN = {
     "cr_slice": {"place": -25, "cts": -15, "grt": -5},
-    "cr_top": {"place": 22, "cts": -7, "grt": -16},
+    "cr_top": {"place": 69, "cts": -20, "grt": -37},
 }
 
 # Setup targets of each stage's repair in ps, set apart from the margins so
