@@ -120,8 +120,8 @@ stops when a setting would add a cell or a layer to the platform's choice.
        routed extraction
      - below
    * - placement RC of signal wires (``set_wire_rc -signal``)
-     - the copy: the platform's average, 32.3 ohm/um and 0.173 fF/um; the top: 18.4 ohm/um
-       and 0.143 fF/um
+     - the copy: the platform's average, 32.3 ohm/um and 0.173 fF/um; the top: 20.6 ohm/um
+       and 0.140 fF/um
      - the top's is fitted on its own routed extraction (below); the copy's fit is measured
        but not applied
    * - clock wire RC
@@ -177,13 +177,13 @@ cut to the set-up's.
      - 0.90, 0.85
    * - M4
      - 1.15, 0.77
-     - 0.99, 0.82
+     - 0.99, 1.00
    * - M5
      - 1.14, 0.76
      - 1.01, 0.89
    * - M6
      - not used
-     - 1.01, 0.68
+     - 1.01, 0.61
    * - M7
      - not used
      - 1.17, 0.88
@@ -197,12 +197,15 @@ cut to the set-up's.
      - 1.00
      - 1.00
 
-The capacitance of the top's M6 and M7 is not a least-squares fit. The top lays M6 at twice
-its pitch (``doc/floorplan.rst``), and its factor gives 0.12 fF/um, between the kit's
-extraction rules for an M6 wire at that pitch alone (0.095 fF/um) and between two
-neighbours (0.127 fF/um), near the 0.10 to 0.11 fF/um of a lone link of r26 with the
-crossings above and below it. M7 carries few signals, and its factor gives 0.13 fF/um, the
-figure of r26's M7 nets, where the fit of r17 had given 0.26. OpenROAD's
+The capacitance of the top's M4, M6 and M7 is not a least-squares fit. The top lays M6 at
+twice its pitch (``doc/floorplan.rst``), between the kit's extraction rules for an M6 wire
+at that pitch alone (0.095 fF/um) and between two neighbours (0.127 fF/um). Its factor gave
+0.12 fF/um in r28, a lone link of r26 with the crossings above and below it, and gives
+0.107 fF/um from r29 on, the median of r28's 514 M6 links (0.101 to 0.120 fF/um from the 10%
+to the 90% point), to which the least-squares fit (0.110) is pulled by a few long nets. M4
+takes the platform's own figure, 0.189 fF/um, the median of r28's 175 strip hops on M4
+(0.190), which moved there from M2. M7 carries few signals, and its factor gives 0.13 fF/um,
+the figure of r26's M7 nets, where the fit of r17 had given 0.26. OpenROAD's
 ``estimate_parasitics`` takes each layer's capacitance per um whatever the spacing, and it
 reads a non-default rule's width but not its spacing (tried on ``cr_slice``: a rule of five
 times the spacing left the estimate unchanged, a rule of twice the width halved the
@@ -256,15 +259,22 @@ median, with 1.73 times their resistance, because the top's links run on M6 at 1
      - 173
      - 19.49, 0.1527
      - 32.98, 0.1401
+   * - ``cr_top``, r28 final
+     - signal
+     - 1,425
+     - 18.40, 0.1430
+     - 20.60, 0.1400
 
-The top takes the fitted signal resistance, 18.4 ohm/um, and 0.143 fF/um, the fit scaled by
-0.92 for M6's fall from 0.131 fF/um in r26 to 0.12 at twice the pitch. Fitted again on r28,
-whose strip hops run on M4 instead of M2, the figures are 23.2 ohm/um and 0.164 fF/um, so
-the set-up's placement estimate is now optimistic (median -31.7%), and the next rebuild
-takes r28's fit. Its clock wires keep
+Up to r28 the top took r26's fitted signal resistance, 18.4 ohm/um, and 0.143 fF/um, that
+fit scaled by 0.92 for M6's fall from 0.131 fF/um in r26 to 0.12 at twice the pitch. From
+r29 on it takes the fit on r28's final extraction, 20.6 ohm/um and 0.140 fF/um, which is
+the wiring that sign-off reads; before r28's ECO, with the nets that the ECO then changed
+still among the compared ones, the fit was 23.2 ohm/um and 0.164 fF/um. This fit stays fixed while
+the stage margins are measured and checked. Its clock wires keep
 the M5 figures, because the register tree is balanced on them and their estimate matched
 the extracted arrivals within a few ps (``doc/floorplan.rst``), while the fit is dominated by
-short leaf nets with their via stacks. The copy keeps the platform's average. Its fit would
+short leaf nets with their via stacks. The tree builder also spaces its buffers by that
+figure, so a change moves the port registers' skew and needs a rebuild of its own. The copy keeps the platform's average. Its fit would
 raise the estimated resistance by 43%, which moves its placement, repair and stage figures,
 and the copy's margins were measured with the average, so the change waits for a rebuild of
 the copy of its own.

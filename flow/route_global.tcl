@@ -50,15 +50,30 @@ if {[info exists strip_layer_adjustment]} {
     }
 }
 
+# Route and return the overflow of the router's final congestion table.
+# The congestion report file is no test of a full route, because the router
+# writes it from its two-dimensional stage, before layer assignment clears
+# that overflow: r29's top had 1,312 lines in it and none left in the table.
+proc route_overflow {args} {
+    utl::teeStringBegin
+    set failed [catch {global_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {$failed} { error $message }
+    set overflow {}
+    foreach line [split $text \n] {
+        regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> overflow
+    }
+    if {$overflow eq ""} { error "grt: no final congestion table in the router's output" }
+    return $overflow
+}
+
 # Route with congestion allowed, so that an overflow still leaves its
 # picture and report, and fail at the end. A level may add options of its
-# own (grt_options in its settings). The router writes the report
-# only where it overflowed.
+# own (grt_options in its settings).
 set congestion $reports/5_1_grt_congestion.rpt
-file delete $congestion
 if {![info exists grt_options]} { set grt_options {} }
-global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose \
-    {*}$grt_options
+set overflow [route_overflow -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion \
+    -verbose {*}$grt_options]
 estimate_parasitics -global_routing
 set setup [corner_slack SS max]
 set hold [expr {min([corner_slack SS min], [corner_slack FF min])}]
@@ -73,16 +88,22 @@ if {$setup < $tech_setup_target(grt) || $hold < $tech_hold_margin(grt)} {
     global_route -start_incremental
     detailed_placement
     global_connect
+    file delete $congestion
     global_route -end_incremental -congestion_report_file $congestion
 
-    # Route every net again where the incremental route left overflow, since
-    # it does not iterate on congestion. On the top with M6 at twice its
-    # pitch (r28) it left three column edges over by one and setup at
-    # -9.6 ps, where the full route cleared them with setup at 10.9 ps.
+    # Route every net again where the incremental route may have left
+    # overflow, since it does not iterate on congestion. It prints no
+    # congestion table, so its report file decides, and the full route's
+    # table then gives the figure. On the top with M6 at twice its pitch
+    # (r28) the incremental route left three column edges over by one and
+    # setup at -9.6 ps, where the full route cleared them with setup at
+    # 10.9 ps.
     if {[file exists $congestion] && [file size $congestion] > 0} {
-        global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion \
-            -verbose {*}$grt_options
+        set overflow [route_overflow -congestion_iterations 50 -congestion_report_file $congestion \
+            -allow_congestion -verbose {*}$grt_options]
         puts "grt: incremental route left overflow, routed every net again"
+    } else {
+        set overflow 0
     }
     estimate_parasitics -global_routing
     puts "grt: repaired, [slack_summary]"
@@ -100,7 +121,7 @@ gui::dump_heatmap Routing $reports/5_1_grt_congestion.csv
 exec python3 flow/heatmap_png.py $reports/5_1_grt_congestion.csv $level_dir/5_1_grt_congestion.png >@ stdout
 
 save_stage 5_1_grt
-if {[file exists $congestion] && [file size $congestion] > 0} {
-    error "grt: overflow left, see $congestion and the GRT-0096 table"
+if {$overflow > 0} {
+    error "grt: overflow of $overflow left, see $congestion and the GRT-0096 table"
 }
 puts "grt: no overflow"
