@@ -401,3 +401,37 @@ The correlation of the top's wire estimate was read net by net on a rebuild of r
      - medium
      - Each stage has a target of its own, with the values that the old rule gave.
      - ``flow/tech/build_tech.py``; the generated set-up is unchanged
+
+The rebuild r29 of the top's new flow, with sign-off's routing markers of r28 read back
+into the ECO, showed two faults in the flow's own checks. These rows are what answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D7
+     - The ECO's check dropped every marker whose only ECO net was a bus bit: it unescaped
+       the router's net names (``cor_block_phase[25]``) and compared them with the ECO's
+       list, which keeps the database's escaped names. r28's ECO ended clean by its own
+       check, and sign-off found five M3 corner-spacing markers between its link nets and
+       held nets in the south strip.
+     - high
+     - The check keeps the escaped names, and the ECO stage stops when markers are left
+       after its last attempt, with the checkpoint saved as ``5_3_eco_markers``.
+     - the fixed check on r28's last routed checkpoint finds the same five markers as
+       sign-off; r29's ECO stage
+   * - D8
+     - The global-route stage took the router's congestion report file as its overflow
+       test, and the router writes that file from its two-dimensional stage. r29's first
+       route wrote 1,312 congested edges there and ended with no overflow in its final
+       table, so the stage would have routed again and failed.
+     - medium
+     - The stage reads the total overflow from the router's final congestion table, and
+       fails when that table is missing. The incremental route prints no table, so there
+       the file still decides whether every net is routed again.
+     - r29's global route; the stage on the copy with every layer's capacity cut to 3%

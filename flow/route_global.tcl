@@ -50,10 +50,11 @@ if {[info exists strip_layer_adjustment]} {
     }
 }
 
-# Route and return the overflow of the router's final congestion table.
-# The congestion report file is no test of a full route, because the router
-# writes it from its two-dimensional stage, before layer assignment clears
-# that overflow: r29's top had 1,312 lines in it and none left in the table.
+# Route and return the overflow of the router's final congestion table,
+# which it prints only when verbose. The congestion report file is no test
+# of it, because the router writes it from its two-dimensional stage, before
+# layer assignment clears that overflow: r29's top had 1,312 lines in it
+# and none left in the table.
 proc route_overflow {args} {
     utl::teeStringBegin
     set failed [catch {global_route {*}$args} message]
@@ -80,33 +81,32 @@ set hold [expr {min([corner_slack SS min], [corner_slack FF min])}]
 puts "grt: routed, [slack_summary]"
 
 # Repair what the routed parasitics show, if anything falls inside the
-# global-route margins, and route the changed nets again
-if {$setup < $tech_setup_target(grt) || $hold < $tech_hold_margin(grt)} {
+# global-route margins, and route the changed nets again. The incremental
+# route does not iterate on congestion, so where it leaves overflow every
+# net is routed again, and the new routes get one more round of repair.
+# On the top with M6 at twice its pitch (r28) the incremental route left
+# three column edges over by one; in r29 the full route that followed cost
+# 49 ps of setup on the eq_valid link that the repair had just met.
+set rounds 0
+while {($setup < $tech_setup_target(grt) || $hold < $tech_hold_margin(grt)) && $rounds < 2} {
+    incr rounds
     repair_design -slew_margin 10
     repair_timing -setup -setup_margin $tech_setup_target(grt)
     repair_timing -hold -hold_margin $tech_hold_margin(grt)
     global_route -start_incremental
     detailed_placement
     global_connect
-    file delete $congestion
-    global_route -end_incremental -congestion_report_file $congestion
-
-    # Route every net again where the incremental route may have left
-    # overflow, since it does not iterate on congestion. It prints no
-    # congestion table, so its report file decides, and the full route's
-    # table then gives the figure. On the top with M6 at twice its pitch
-    # (r28) the incremental route left three column edges over by one and
-    # setup at -9.6 ps, where the full route cleared them with setup at
-    # 10.9 ps.
-    if {[file exists $congestion] && [file size $congestion] > 0} {
-        set overflow [route_overflow -congestion_iterations 50 -congestion_report_file $congestion \
-            -allow_congestion -verbose {*}$grt_options]
-        puts "grt: incremental route left overflow, routed every net again"
-    } else {
-        set overflow 0
-    }
+    set overflow [route_overflow -end_incremental -verbose -congestion_report_file $congestion]
     estimate_parasitics -global_routing
-    puts "grt: repaired, [slack_summary]"
+    puts "grt: repaired in round $rounds, overflow $overflow, [slack_summary]"
+    if {$overflow == 0} break
+
+    set overflow [route_overflow -congestion_iterations 50 -congestion_report_file $congestion \
+        -allow_congestion -verbose {*}$grt_options]
+    estimate_parasitics -global_routing
+    set setup [corner_slack SS max]
+    set hold [expr {min([corner_slack SS min], [corner_slack FF min])}]
+    puts "grt: incremental route left overflow, routed every net again, overflow $overflow, [slack_summary]"
 }
 check_placement
 
