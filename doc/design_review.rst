@@ -429,9 +429,12 @@ into the ECO, showed two faults in the flow's own checks. These rows are what an
      - The global-route stage took the router's congestion report file as its overflow
        test, and the router writes that file from its two-dimensional stage. r29's first
        route wrote 1,312 congested edges there and ended with no overflow in its final
-       table, so the stage would have routed again and failed.
+       table. The stage routed every net again after the repair on that evidence alone.
      - medium
-     - The stage reads the total overflow from the router's final congestion table, and
-       fails when that table is missing. The incremental route prints no table, so there
-       the file still decides whether every net is routed again.
-     - r29's global route; the stage on the copy with every layer's capacity cut to 3%
+     - The stage reads the total overflow from the router's final congestion table, which
+       the incremental route prints only when verbose, and fails when that table is
+       missing. Where the incremental route after the repair leaves overflow, every net is
+       routed again and the new routes get one more round of repair, because the full
+       route that r29's first attempt made after a two-dimensional report moved the
+       ``eq_valid`` link from +22.9 to -25.9 ps and the detailed route refused to start.
+     - r29's global route
