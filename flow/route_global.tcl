@@ -84,20 +84,24 @@ puts "grt: routed, [slack_summary]"
 # global-route margins, and route the changed nets again. The incremental
 # route does not iterate on congestion, so where it leaves overflow every
 # net is routed again, and the new routes get one more round of repair.
-# The repair runs inside the incremental route, so that it times each net
-# that it changes on that net's new route. Repaired ahead of it, r29's top
-# read +22.9 ps on estimated new nets and -93.9 ps once the incremental
-# route had laid them (the wrap link into u_slice0). On the top with M6 at
+# A level with hardened blocks repairs inside the incremental route, so
+# that each net it changes is timed on that net's new route: repaired ahead
+# of it, r29's top read +22.9 ps on estimated new nets and -93.9 ps once
+# the incremental route had laid them (the wrap link into u_slice0). The
+# copy repairs ahead of it, as in its signed-off run r15, because its
+# repaired nets are short and its global-route margin holds. On the top with M6 at
 # twice its pitch (r28) the incremental route left three column edges over
 # by one, and in r29 the full route that followed cost 49 ps of setup on
 # the eq_valid link that the repair had just met.
+set repair_in_route [expr {[llength $block_lefs] > 0}]
 set rounds 0
 while {($setup < $tech_setup_target(grt) || $hold < $tech_hold_margin(grt)) && $rounds < 2} {
     incr rounds
-    global_route -start_incremental
+    if {$repair_in_route} { global_route -start_incremental }
     repair_design -slew_margin 10
     repair_timing -setup -setup_margin $tech_setup_target(grt)
     repair_timing -hold -hold_margin $tech_hold_margin(grt)
+    if {!$repair_in_route} { global_route -start_incremental }
     detailed_placement
     global_connect
     set overflow [route_overflow -end_incremental -verbose -congestion_report_file $congestion]
