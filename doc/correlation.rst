@@ -321,13 +321,20 @@ r26 and r28 are read against the flow's extraction of the routed top before the 
 (``5_2_route.spef``), with the routed checkpoint in place of the final one, because neither
 run reached its final checkpoint. On r28 the top's M6 links form one group of extracted
 capacitance, 0.101 to 0.120 fF/um from the 10% to the 90% point, where r26's ran from 0.101
-to 0.185 in two groups (``runs/r28_top_link_pitch.rst``). What limits the top now:
+to 0.185 in two groups (``runs/r28_top_link_pitch.rst``). What limited r28, and what the
+set-up of r29 does about it:
 
-* M6's figure (0.120 fF/um) lies 12% above the group's median of 0.107.
+* M6's figure (0.120 fF/um) lay 12% above the group's median of 0.107. From r29 on, M6
+  takes the median.
 * The strip hops run on M4 at the default pitch, side by side, and M4's 175 nets fall into
-  two groups again (0.128 to 0.226 fF/um against 0.155), with 12 of them within 10%.
+  two groups again (0.128 to 0.226 fF/um against 0.155), with 12 of them within 10%. From
+  r29 on, M4 takes the platform's figure, 0.189 fF/um, which is their median. The spread
+  stays, because M4 is not laid at a wider pitch: it also carries the central column's
+  own wiring, where global route had the least room to spare (r28's three overflowing
+  edges), and halving its tracks there was not tried.
 * Within one capacitance group the timer's error still spreads over 26 points in its middle
-  half, from resistance, cuts and pin-access wiring that vary from net to net.
+  half, from resistance, cuts and pin-access wiring that vary from net to net. No setting
+  of one figure per layer narrows that.
 
 .. list-table:: Delay within 10% on ``cr_slice``, by attempt
    :header-rows: 1

@@ -403,7 +403,8 @@ The correlation of the top's wire estimate was read net by net on a rebuild of r
      - ``flow/tech/build_tech.py``; the generated set-up is unchanged
 
 The rebuild r29 of the top's new flow, with sign-off's routing markers of r28 read back
-into the ECO, showed two faults in the flow's own checks. These rows are what answers each.
+into the ECO, showed faults in the flow's own checks and in its global-route repair. These
+rows are what answers each.
 
 .. list-table::
    :header-rows: 1
@@ -437,4 +438,16 @@ into the ECO, showed two faults in the flow's own checks. These rows are what an
        routed again and the new routes get one more round of repair, because the full
        route that r29's first attempt made after a two-dimensional report moved the
        ``eq_valid`` link from +22.9 to -25.9 ps and the detailed route refused to start.
-     - r29's global route
+     - r29's global route; on the copy with a 6 um square of no capacity, the first route's
+       table read an overflow of 339 and the stage stopped at the incremental route
+       (GRT-0232)
+   * - D9
+     - The top's global-route repair timed the nets that it created on their estimate,
+       before the incremental route laid them. r29 read +22.9 ps after the repair and
+       -93.9 ps once the new nets were routed, with three long-wire buffers on the wrap
+       link into ``u_slice0`` at 161 to 249 ps a hop, and hold at FF fell to +2.3 ps.
+     - high
+     - A level with hardened blocks repairs inside the incremental route, so that each
+       changed net is routed and timed as the repair goes. The copy keeps the order of its
+       signed-off run.
+     - r29 (open: its global-route repair had not ended when this was written)
