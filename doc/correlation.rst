@@ -264,6 +264,16 @@ median, with 1.73 times their resistance, because the top's links run on M6 at 1
      - 1,425
      - 18.40, 0.1430
      - 20.60, 0.1400
+   * - ``cr_top``, r29 before its ECO
+     - signal
+     - 1,729
+     - 20.60, 0.1400
+     - 21.82, 0.1546
+   * - 
+     - clock
+     - 157
+     - 19.49, 0.1527
+     - 30.97, 0.1358
 
 Up to r28 the top took r26's fitted signal resistance, 18.4 ohm/um, and 0.143 fF/um, that
 fit scaled by 0.92 for M6's fall from 0.131 fF/um in r26 to 0.12 at twice the pitch. From
@@ -316,10 +326,18 @@ Figures
      - 23.3%
      - 22.1%
      - 0.961
+   * - ``cr_top``, r29 (M6 and M4 at their medians, before its ECO)
+     - 1,729
+     - 39.6%
+     - 38.1%
+     - 1.017
 
-r26 and r28 are read against the flow's extraction of the routed top before the ECO
-(``5_2_route.spef``), with the routed checkpoint in place of the final one, because neither
-run reached its final checkpoint. On r28 the top's M6 links form one group of extracted
+r26, r28 and r29 are read against the flow's extraction of the routed top before the ECO
+(``5_2_route.spef``), with the routed checkpoint in place of the final one, because r26 and
+r29 had not reached their final checkpoint when they were read, and so that the ECO's
+changes are left out of the comparison. r29 (``runs/r29_top_rebuild.rst``) puts 312 of its
+510 M6 links within 10%, and its misses are now mostly the strip hops on M4, which spread
+from 0.119 to 0.220 fF/um around one figure. On r28 the top's M6 links form one group of extracted
 capacitance, 0.101 to 0.120 fF/um from the 10% to the 90% point, where r26's ran from 0.101
 to 0.185 in two groups (``runs/r28_top_link_pitch.rst``). What limited r28, and what the
 set-up of r29 does about it:

@@ -450,4 +450,4 @@ rows are what answers each.
      - A level with hardened blocks repairs inside the incremental route, so that each
        changed net is routed and timed as the repair goes. The copy keeps the order of its
        signed-off run.
-     - r29 (open: its global-route repair had not ended when this was written)
+     - r29: global route +2.8 ps with hold at FF +2.1 ps, routed +30.1 ps before its ECO

@@ -102,3 +102,104 @@ top's 14,021 nets in both orders, which is most of the stage's time.
    * - WNS at global route, after its repair
      - -9.6 ps (incremental route), +10.9 ps (every net routed again, by hand)
      - +2.8 ps, hold at FF +2.1 ps
+
+Detailed route and ECO
+----------------------
+
+The detailed route ended clean in 3,497 s on 10 threads (r28: 2,987 s), after 3,386, 273
+and 57 violations in its first passes::
+
+    drt: 0 violations, 0 antenna nets, 0 open nets, 3497 s on 10 threads
+
+The flow's extraction of the routed top, ahead of the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's extraction)
+     - r28
+     - r29
+   * - setup at SS before the ECO
+     - -77.1 ps
+     - +30.1 ps
+   * - hold at FF before the ECO
+     - not recorded
+     - +13.1 ps
+   * - slew violations before the ECO
+     - 142
+     - 71
+   * - ECO cells added
+     - 116 slew buffers, 42 hold buffers, 9 resized
+     - 175 added, none resized
+   * - after the ECO's repair (estimate)
+     - setup +52.4 ps, hold at FF +20.0 ps
+     - setup +30.1 ps, hold at FF +20.0 ps
+   * - nets to route in the ECO
+     - 676
+     - 437
+
+The routed top now meets setup ahead of the ECO, where r28 missed it by 77 ps. Two changes
+can account for that: the global route now repairs the long links on their own routes,
+and M4's figure no longer estimates the strip hops light, so the repair saw them. How much
+each gave was not measured.
+
+Correlation before the ECO
+--------------------------
+
+The correlation script on the global-route checkpoint against the flow's extraction of the
+routed top (``5_2_route.spef``), in a scratch folder as in r26 and r28::
+
+    correlation: cr_top delay 39.6% of 1729 nets within 10%, capacitance ratio 1.017
+    correlation: FAIL delay share 39.6% below 95%
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r26
+     - r28
+     - r29
+   * - compared nets
+     - 1,753
+     - 1,649
+     - 1,729
+   * - timer's wire delay within 10%
+     - 17.9%
+     - 23.3%
+     - 39.6%
+   * - capacitance ratio
+     - 0.972
+     - 0.961
+     - 1.017
+   * - middle half of the per-net capacitance ratio
+     - 0.795 to 1.258
+     - 0.854 to 1.172
+     - 0.936 to 1.100
+   * - M6 nets, extracted fF/um at 10, 50 and 90% (set-up)
+     - 0.101, 0.110, 0.185 (0.131)
+     - 0.101, 0.107, 0.120 (0.120)
+     - 0.102, 0.107, 0.122 (0.107)
+   * - M6 nets within 10%
+     - 177 of 974
+     - 123 of 514
+     - 312 of 510
+   * - M4 nets, extracted fF/um at 10, 50 and 90% (set-up)
+     - 0.155, 0.185, 0.226 (0.155)
+     - 0.128, 0.190, 0.226 (0.155)
+     - 0.119, 0.181, 0.220 (0.189)
+   * - M4 nets within 10%, and the middle half of their error
+     - 3 of 72
+     - 12 of 175
+     - 26 of 176, -33.7% to -5.4%
+   * - placement estimate, delay within 10% and median error
+     - not recorded, +71.6%
+     - not recorded, -31.7%
+     - 6.4%, -14.5%
+
+The M6 links, one group since r28, now carry the figure of their median, and 61% of them
+fall within 10%. What is left is M4 and the spread within a group. The strip hops on M4 lie
+side by side at the default pitch and spread from 0.119 to 0.220 fF/um around one figure,
+so three quarters of them stay outside 10%, most of them slower than estimated. The
+placement fit on this extraction is 21.8 ohm/um and 0.155 fF/um (set-up 20.6 and 0.140),
+and the clock fit 31.0 ohm/um and 0.136 fF/um. ``scripts/track_spacing.py`` on the routed
+top passes: no two M6 wires closer than 0.096 um.

@@ -381,3 +381,18 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 11,591 at global route
      - 1,371
      - 78.1% of the core, copies included
+   * - r29
+     - cr_top
+     - 500d288 to be286a7, by ``make signoff`` in a fresh clone, resumed after each fix to
+       the global-route stage; the copy unchanged
+     - routed clean, ECO route in progress at this record; correlation 39.6% of 1,729 nets
+       before the ECO
+     - +112.4 at placement, +20.9 after the tree, +2.8 at global route, +30.1 routed
+       before the ECO (SS, flow)
+     - 0
+     - +13.1 (FF, routed before the ECO), +20.0 after the ECO's repair
+     - 0
+     - 0 (router)
+     - 11,615 at global route
+     - 1,352
+     - 78.1% of the core, copies included
