@@ -467,8 +467,35 @@ placement, tree and global route against 14.3 ps routed), so its margins are -25
      - +54.1
      - +64.4
      - -10.3
+   * - ``cr_top``, r29 on r28's margins
+     - placement
+     - +112.4
+     - 69
+     - +43.4
+     - +30.3
+     - +13.1
+   * - 
+     - clock tree
+     - +20.9
+     - -20
+     - +40.9
+     - +30.3
+     - +10.6
+   * - 
+     - global route
+     - +2.8
+     - -37
+     - +39.8
+     - +30.3
+     - +9.5
 
 The copy meets the target at every stage, with 0.5 ps to spare after global route. The top
+meets it on r29, whose margins were measured on r28 (117.5, 28.3 and 10.9 ps at placement,
+tree and global route against 48.1 ps routed after the ECO) and whose placement RC, M4 and
+M6 figures and global-route repair differ from r28's (``runs/r29_top_rebuild.rst``). r28's
+global-route figure comes from its checkpoint routed again in full in a scratch session,
+which is what the stage now does where the incremental route leaves overflow. The rest of
+this section is the history of the misses before it. The top
 of r24, which the release run r25 rebuilt unchanged, whose placement is that of r22 and whose tree has the shared chain of the far clock
 groups, meets it at the tree and global route and misses it at placement by 2.9 ps. r22,
 whose stages up to routing are those of r21 and whose ECO gives the same routed slack, gave

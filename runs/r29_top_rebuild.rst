@@ -203,3 +203,43 @@ so three quarters of them stay outside 10%, most of them slower than estimated. 
 placement fit on this extraction is 21.8 ohm/um and 0.155 fF/um (set-up 20.6 and 0.140),
 and the clock fit 31.0 ohm/um and 0.136 fF/um. ``scripts/track_spacing.py`` on the routed
 top passes: no two M6 wires closer than 0.096 um.
+
+The ECO's route met 29 markers at its first check, 16 of them in the south strip and 13 in
+the central column, all corner spacing on M3 but one on M2, and then 14, 1 and none, so it
+took four attempts (r28: seven, with the check that missed bus bits)::
+
+    eco: check of 2 areas around 462 ECO nets, 0 markers
+    eco: 0 check markers, 0 antenna nets, 0 open nets, 1623 s of routing on 10 threads
+    eco: after, setup SS 30.3 ps, setup FF 248.9 ps, hold SS 46.4 ps, hold FF 19.7 ps, 4 slew and 0 capacitance violations
+
+Nine of the 14 markers at the second check were pairs found at the first, where the retry
+had routed only the ECO net, because its held neighbour was long or had a rule. The cause
+is the one that the ECO's notes give: the router holds a new wire to the corner-spacing
+rule only against the wires that it routes itself, not against the held wires, so an ECO
+net rerouted alone beside the same held jog tends to land where it was. The check routes
+both nets of a pair found twice, which cleared each of them in the next attempt. Routing
+both nets from the first sighting would save one attempt; that was not tried in this run.
+
+The final checkpoint, extracted by the flow at SS and FF::
+
+    final: estimated, setup SS -1.1 ps, hold SS 45.2 ps, hold FF 9.9 ps
+    final: extracted, setup SS 30.3 ps, hold SS 46.4 ps, hold FF 19.7 ps
+
+Stage margins
+-------------
+
+The set-up's margins were measured on r28 (69, -20 and -37 ps). r29 differs from r28 in
+its placement RC, its M4 and M6 figures and its global-route repair, so it is a later
+rebuild whose inputs changed, and the margins predict its routed slack within 20 ps at all
+three stages::
+
+    stage  metrics       WNS  margin  WNS-margin   routed  difference
+    place  3_place     112.4    69.0        43.4     30.3       +13.1
+    cts    4_cts        20.9   -20.0        40.9     30.3       +10.6
+    grt    5_1_grt       2.8   -37.0        39.8     30.3        +9.5
+    stage_margins: cr_top worst difference +13.1 ps at place, 3 of 3 stages within 20 ps
+
+Note that r28's global-route figure (+10.9 ps) was taken from its checkpoint routed again
+in full in a scratch session, not from a stage that the flow ran, and that its routed
+figure came after an ECO of seven attempts. The margins were measured once and checked once;
+a further rebuild would show how much they move from run to run.

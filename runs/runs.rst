@@ -385,14 +385,14 @@ area without SRAMs and taps. The record of each run is beside this file.
      - cr_top
      - 500d288 to be286a7, by ``make signoff`` in a fresh clone, resumed after each fix to
        the global-route stage; the copy unchanged
-     - routed clean, ECO route in progress at this record; correlation 39.6% of 1,729 nets
-       before the ECO
+     - routed clean, ECO clean after four attempts, final checkpoint and GDS; correlation
+       39.6% of 1,729 nets before the ECO; stage margins of r28 predict it within 13.1 ps
      - +112.4 at placement, +20.9 after the tree, +2.8 at global route, +30.1 routed
-       before the ECO (SS, flow)
+       before the ECO, +30.3 final (SS, flow)
      - 0
-     - +13.1 (FF, routed before the ECO), +20.0 after the ECO's repair
+     - +13.1 (FF, routed before the ECO), +19.7 final
      - 0
      - 0 (router)
-     - 11,615 at global route
-     - 1,352
+     - 11,790 final
+     - 1,377
      - 78.1% of the core, copies included
