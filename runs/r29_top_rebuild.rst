@@ -243,3 +243,27 @@ Note that r28's global-route figure (+10.9 ps) was taken from its checkpoint rou
 in full in a scratch session, not from a stage that the flow ran, and that its routed
 figure came after an ECO of seven attempts. The margins were measured once and checked once;
 a further rebuild would show how much they move from run to run.
+
+Correlation after the ECO
+-------------------------
+
+The correlation script on the final checkpoint, in a scratch folder while sign-off ran::
+
+    Nets changed by the ECO (other pins at the final checkpoint than at global route), left out: 89 of 1675, at most 5% may be
+    correlation: cr_top delay 43.5% of 1586 nets within 10%, capacitance ratio 1.071
+    correlation: FAIL capacitance ratio 1.071 outside 1 +/- 0.05
+    correlation: FAIL the ECO changed 89 of 1675 compared nets, over the 5% that may be left out
+
+The ECO changed 5.3% of the compared nets (r28: 9.3%), just over the 5% that the script
+leaves out. On the kept nets the delay share rises to 43.5%, and the capacitance ratio
+moves to 1.071. The M4 nets are where it moved: 133 of the 176 are kept, and they read
+0.108 to 0.190 fF/um (median 0.154) against M4's figure of 0.189, where all 176 had a
+median of 0.181 before the ECO. The 43 that the ECO changed were not read one by one, so
+that they were the heaviest is likely but not shown. The M6 links are unchanged (307 of 510 within
+10%).
+
+.. image:: cr_top_r29_route.png
+   :alt: cr_top of r29 routed: eight copies in one row and the central column
+
+The picture is r29's final checkpoint, drawn by ``flow/picture.tcl`` and reduced by
+``flow/png_palette.py``.
