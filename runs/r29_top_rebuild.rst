@@ -225,6 +225,15 @@ The final checkpoint, extracted by the flow at SS and FF::
     final: estimated, setup SS -1.1 ps, hold SS 45.2 ps, hold FF 9.9 ps
     final: extracted, setup SS 30.3 ps, hold SS 46.4 ps, hold FF 19.7 ps
 
+Release 1.0's top (r25) ended at +64.9 ps of setup at sign-off and +64.4 ps by the flow's
+extraction, so r29 keeps about 34 ps less. The repair targets are the same (62, 33 and
+24 ps at placement, tree and global route), and what changed is how much the routed top
+gains over its last estimate: r25's global route read +38.1 ps and its routing gained
+26 ps, where r29's reads +2.8 ps and gains 27.5 ps to +30.3. r29 leaves its global-route
+repair at +2.8 ps rather than at its 24 ps target because the legalization and the route of
+the changed nets took 42 ps after the repair had met +44.6 ps (above). Hold at FF is +19.7
+ps against r25's +17.5 ps.
+
 Stage margins
 -------------
 
