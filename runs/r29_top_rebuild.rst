@@ -276,3 +276,29 @@ that they were the heaviest is likely but not shown. The M6 links are unchanged 
 
 The picture is r29's final checkpoint, drawn by ``flow/picture.tcl`` and reduced by
 ``flow/png_palette.py``.
+
+Sign-off
+--------
+
+``make signoff`` went on to the sign-off command. The copy, unchanged, passed again::
+
+    SIGNOFF PASS cr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its ``lock`` group was not applicable there because the clone's parent folder held no lock;
+the top's run had one and passed it. At the top every group that had ended when this was
+written passed except ``electrical``::
+
+    FAIL  electrical   7 of 13 items passed, 550 s
+            fail slew/func/SS: 2 pins over; worst wire6117/A 0.4379 ns (at most 0.32), place5006/A 0.3265 ns (at most 0.32)
+    PASS  slack        30 of 30 items passed, 550 s
+    PASS  clocks       16 of 16 items passed, 734 s
+    PASS  routing      6 of 6 items passed, 855 s
+
+The routing group passes, so the ECO's fixed check left no marker behind it this time. The
+two slew misses are ECO work left undone: the ECO's own extraction after its route counted
+four slew violations (``wire6117/A`` at 438 ps, ``place5006/A`` at 327 ps, and two copy
+inputs, on which the copy's Liberty sets no limit) and the stage went on. Its repair had
+buffered every load within 40 ps of the limit on the extraction before the route, and these
+two nets were among those that its route changed. The ECO stage needs a second repair
+round, or a stop, when its extraction after the route still shows a slew violation; that
+was not done in this session, so r29 is not signed off.
