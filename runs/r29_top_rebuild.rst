@@ -285,8 +285,13 @@ Sign-off
     SIGNOFF PASS cr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Its ``lock`` group was not applicable there because the clone's parent folder held no lock;
-the top's run had one and passed it. At the top every group that had ended when this was
-written passed except ``electrical``::
+the top's run had one and passed it. The top's verdict::
+
+    SIGNOFF FAIL cr_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other group passed: setup +30.8 ps at SS and hold +19.7 ps at FF (sign-off's slack
+group, 5% OCV), static drop 1.88%, no judged DRC marker (the deck ran on 320 of 1,600
+windows), LVS clean in the kit's sense (metal and vias traced to the cells' pins)::
 
     FAIL  electrical   7 of 13 items passed, 550 s
             fail slew/func/SS: 2 pins over; worst wire6117/A 0.4379 ns (at most 0.32), place5006/A 0.3265 ns (at most 0.32)
