@@ -307,3 +307,27 @@ buffered every load within 40 ps of the limit on the extraction before the route
 two nets were among those that its route changed. The ECO stage needs a second repair
 round, or a stop, when its extraction after the route still shows a slew violation; that
 was not done in this session, so r29 is not signed off.
+
+The project's own checks then ran in ``make signoff`` up to the top's clock-tree slew, where
+the run was stopped to end the session: scan shift passed on both levels, the four-state
+reset simulation passed, the copy's clock-tree slew passed, and flat timing failed::
+
+    flat_timing: FAIL, 1 of 6 runs failed; worst setup -8.7 ps (func SS), worst hold +10.2 ps (func FF)
+
+The failing path is ``eq_valid`` into the clock-gate enable register of lane 0 in
+``u_slice0``, the link that flat timing has always read slower than the top's own view with
+the copy's abstract (48 ps in r20). Release 1.0 kept 64.9 ps in the top's view and so
+covered it; r29 keeps 30.8 ps, which does not. The top's clock-tree slew, SLVT share,
+utilization, correlation, spacing and stage-margin steps of ``make signoff`` were not
+reached (the stage-margin and correlation scripts were run by hand above).
+
+Open after r29
+--------------
+
+* The ECO must repair again, or stop, when its extraction after the route shows a slew
+  violation (``wire6117/A``, ``place5006/A``).
+* The ``eq_valid`` link into ``u_slice0`` needs its guard back in the top's own view, or a
+  repair on the flat view, so that flat timing meets it.
+* The ECO routes only the ECO net of a marker pair at its first sighting; routing both
+  would save an attempt.
+* The top's global-route slew repair runs about 45 minutes on one thread.

@@ -385,7 +385,8 @@ area without SRAMs and taps. The record of each run is beside this file.
      - cr_top
      - 500d288 to be286a7, by ``make signoff`` in a fresh clone, resumed after each fix to
        the global-route stage; the copy unchanged
-     - routed clean, ECO clean after four attempts, final checkpoint and GDS; correlation
+     - routed clean, ECO clean after four attempts, GDS; SIGNOFF FAIL at the top on
+       electrical only (two slew pins), flat timing -8.7 ps; copy SIGNOFF PASS; correlation
        39.6% of 1,729 nets before the ECO; stage margins of r28 predict it within 13.1 ps
      - +112.4 at placement, +20.9 after the tree, +2.8 at global route, +30.1 routed
        before the ECO, +30.3 final (SS, flow)
