@@ -205,17 +205,62 @@ proc release_wires {nets} {
     }
 }
 
+# Guard the setup checks at the hardened blocks' clock pins. A block's timing
+# view, written by write_timing_model from the block's routed database with
+# the derates of its SDC, holds each input's setup time as if the data inside
+# ran early (x0.95) and the clock late (x1.05), the reverse of a setup check.
+# In r29, u_slice0's in_valid read -68.2 ps of setup in the view, where the
+# copy timed alone (167.3 ps of data, 214.9 ps of clock, 17.2 ps of setup)
+# gives -30.4 ps and the swapped derates -68.9 ps; flat timing read -8.7 ps
+# where the top's view read +30.8 ps. The error is a tenth of the data and
+# clock delays inside the block, 38 ps there. The repair therefore times
+# every check at a block's clock pin with eco_view_guard more uncertainty
+# than the SDC's. It times the repair only; sign-off and flat timing read the
+# SDC as it is, and flat timing judges the links.
+set eco_view_guard 40.0
+proc guard_block_links {} {
+    global level eco_view_guard
+    set handle [open constraints/$level.sdc]
+    set text [read $handle]
+    close $handle
+    if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text -> uncertainty]} {
+        error "eco: no setup uncertainty in constraints/$level.sdc"
+    }
+    sta::find_timing 1
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin ne "NULL" && [sta::is_clock $pin]} { lappend pins $pin }
+        }
+    }
+    if {![llength $pins]} { error "eco: no clock pin found on the hardened blocks" }
+    set_clock_uncertainty -setup [expr {$uncertainty + $eco_view_guard}] $pins
+    puts [format "eco: setup uncertainty %.1f ps at %d block clock pins (SDC's %.1f ps and a guard of %.1f ps)" \
+        [expr {$uncertainty + $eco_view_guard}] [llength $pins] $uncertainty $eco_view_guard]
+}
+
 # The ECO takes four kinds of session: extraction of the routed wires, then
 # repair, legalization and pin access, then the route of the changed nets and
 # a check of them, which alternate until the check is clean. The
 # extraction rewrites every wire in path order and drops the router's
 # minimum-area patches, so its session saves nothing.
+#
+# The ECO runs in rounds (flow/route.mk). The first starts from the detailed
+# route; each later one repairs the checkpoint that the round before left, on
+# that round's own extraction, and routes what it changed. In r29 the one
+# round left two load pins over the 320 ps slew limit at SS (wire6117/A at
+# 438 ps, place5006/A at 327 ps): their nets were new or changed in the
+# repair, timed without wires, and routed longer than their pins' distance.
 set step $::env(ECO_STEP)
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_3_eco"}]
 if {$step eq "extract"} {
-    open_corners 5_2_route
-    extract_stage 5_2_route
+    open_corners ${eco_from}
+    extract_stage ${eco_from}
 } elseif {$step eq "repair"} {
-    open_corners 5_2_route
+    open_corners ${eco_from}
     set block [ord::get_db_block]
 
     # Time the routed wires as extracted. Nothing is estimated first, because
@@ -223,10 +268,14 @@ if {$step eq "extract"} {
     # parasitics.
     set_propagated_clock [all_clocks]
     set ::clock_tree_built 1
-    foreach corner {SS FF} { read_spef -corner $corner $level_dir/5_2_route.spef }
+    foreach corner {SS FF} { read_spef -corner $corner $level_dir/${eco_from}.spef }
     read_sdc constraints/${level}_flow.sdc
     set before [dict create setup_ss [corner_slack SS max] hold_ff [corner_slack FF min]]
     puts "eco: before, [eco_figures]"
+    if {[llength $block_lefs]} {
+        guard_block_links
+        puts [format "eco: with the guard, setup SS %.1f ps" [corner_slack SS max]]
+    }
 
     # Note every cell's place and every net's pins
     set places [dict create]
@@ -262,6 +311,7 @@ if {$step eq "extract"} {
     report_check_types -max_slew -violators
     set slew_report [sta::redirect_string_end]
     read_sdc constraints/${level}_flow.sdc
+    if {[llength $block_lefs]} { guard_block_links }
     set slew_buffers 0
     foreach line [split $slew_report \n] {
         set pin [lindex $line 0]
@@ -439,8 +489,8 @@ if {$step eq "extract"} {
     # points. In the same session, the router would route from the design that
     # pin_access read, which has every net regular.
     pin_access
-    save_stage 5_3_eco_repair
-    record_metrics 5_3_eco_repair [dict create \
+    save_stage ${eco_name}_repair
+    record_metrics ${eco_name}_repair [dict create \
         setup_ss_ps [format %.1f [dict get $before setup_ss]] hold_ff_ps [format %.1f [dict get $before hold_ff]] \
         added $added resized $resized removed $removed moved $moved nets_to_route [dict size $changed] \
         crossing_nets $crossing slew_buffers $slew_buffers clock_buffers_moved [llength $clock_moves]]
@@ -450,7 +500,7 @@ if {$step eq "extract"} {
     # session on nets that the first run held
     set attempt $::env(ECO_ATTEMPT)
     set attempts $::env(ECO_ATTEMPTS)
-    open_corners [expr {$attempt == 1 ? "5_3_eco_repair" : "5_3_eco_retry"}]
+    open_corners [expr {$attempt == 1 ? "${eco_name}_repair" : "${eco_name}_retry"}]
     set block [ord::get_db_block]
     set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
 
@@ -470,8 +520,8 @@ if {$step eq "extract"} {
     if {[dict size $changed]} {
         hold_wires $held
         puts "eco: attempt $attempt, routing [dict size $changed] nets, holding [llength $held]"
-        set drc_report $reports/5_3_eco_drc.rpt
-        set route_log $reports/5_3_eco_route_$attempt.log
+        set drc_report $reports/${eco_name}_drc.rpt
+        set route_log $reports/${eco_name}_route_$attempt.log
         file delete -force $drc_report
         set start [clock seconds]
         # Stop after eight passes and route what is left in a new session. In
@@ -480,7 +530,7 @@ if {$step eq "extract"} {
         set command [list detailed_route -no_pin_access -droute_end_iter 8 -output_drc $drc_report -verbose 1]
         set failed [catch {tee -file $route_log $command} message]
         set route_seconds [expr {[clock seconds] - $start}]
-        set handle [open $reports/5_3_eco_route_seconds.txt a]
+        set handle [open $reports/${eco_name}_route_seconds.txt a]
         puts $handle $route_seconds
         close $handle
         release_wires $held
@@ -523,10 +573,10 @@ if {$step eq "extract"} {
             dict for {name net} $blocked {
                 if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
             }
-            set handle [open $reports/5_3_eco_nets.rpt [expr {$attempt == 1 ? "w" : "a"}]]
+            set handle [open $reports/${eco_name}_nets.rpt [expr {$attempt == 1 ? "w" : "a"}]]
             foreach name [lsort [dict keys $changed]] { puts $handle $name }
             close $handle
-            save_stage 5_3_eco_retry
+            save_stage ${eco_name}_retry
             puts "eco: $reason, [dict size $blocked] nets to route again in attempt [expr {$attempt + 1}]"
             exit
         }
@@ -534,10 +584,10 @@ if {$step eq "extract"} {
     }
 
     # List the routed nets and hand the route to the check
-    set handle [open $reports/5_3_eco_nets.rpt [expr {$attempt == 1 ? "w" : "a"}]]
+    set handle [open $reports/${eco_name}_nets.rpt [expr {$attempt == 1 ? "w" : "a"}]]
     foreach name [lsort [dict keys $changed]] { puts $handle $name }
     close $handle
-    save_stage 5_3_eco_routed
+    save_stage ${eco_name}_routed
 } elseif {$step eq "check"} {
     # Check the ECO's nets against their neighbours in a new session. The
     # router holds a new wire to the corner-spacing rule only against the
@@ -546,10 +596,10 @@ if {$step eq "extract"} {
     # the router reported none.
     set attempt $::env(ECO_ATTEMPT)
     set attempts $::env(ECO_ATTEMPTS)
-    open_corners 5_3_eco_routed
+    open_corners ${eco_name}_routed
     set block [ord::get_db_block]
     set eco_nets [dict create]
-    set handle [open $reports/5_3_eco_nets.rpt]
+    set handle [open $reports/${eco_name}_nets.rpt]
     foreach name [split [string trim [read $handle]] \n] { dict set eco_nets $name 1 }
     close $handle
 
@@ -567,7 +617,7 @@ if {$step eq "extract"} {
     set markers {}
     set index 0
     foreach box $boxes {
-        set check_report $reports/5_3_eco_check_[incr index].rpt
+        set check_report $reports/${eco_name}_check_[incr index].rpt
         drt::check_drc -box $box -output_file $check_report -marker_name eco_check_$index
         set handle [open $check_report]
         set text [read $handle]
@@ -587,14 +637,15 @@ if {$step eq "extract"} {
     }
     puts "eco: check of [llength $boxes] areas around [dict size $eco_nets] ECO nets, [llength $markers] markers"
 
-    # Route again the nets of every marker found so far: the ECO nets, and the
-    # others where they are short and have no non-default rule, so that the
-    # router sees both sides. A pair found twice has all its nets routed
-    # again. In the test on r19's route, a repeater net came back four times
-    # to the same corner of a held trunk net, where its pin leaves it no
-    # other way, and an ECO net rerouted alone met a new held neighbour in
-    # each attempt.
-    set seen_file $reports/5_3_eco_marker_pairs.txt
+    # Route again both nets of every marker of this check, held ones too,
+    # long or with a non-default rule, so that the router sees both sides.
+    # The router keeps the corner-spacing rule only against wires that it
+    # routes itself. Until r29 the held net of a pair was routed again only
+    # if short and without a rule, or once the pair came back: r29 took four
+    # attempts (29, 14, 1 and 0 markers), and eight of the 14 markers of its
+    # second were pairs that its first had found. In the test on r19's route,
+    # an ECO net rerouted alone met a new held neighbour in each attempt.
+    set seen_file $reports/${eco_name}_marker_pairs.txt
     set seen {}
     if {[file exists $seen_file]} {
         set handle [open $seen_file]
@@ -602,40 +653,30 @@ if {$step eq "extract"} {
         close $handle
     }
     set handle [open $seen_file a]
+    set reroute [dict create]
     foreach marker $markers {
         lassign $marker type nets where
         set again [expr {[lsearch -exact $seen $nets] >= 0}]
         puts "eco: $type between [join $nets { and }] at $where[expr {$again ? ", found before" : ""}]"
         puts $handle $nets
         lappend seen $nets
-    }
-    close $handle
-    set reroute [dict create]
-    if {[llength $markers]} {
-        foreach nets [lsort -unique $seen] {
-            set again [expr {[llength [lsearch -all -exact $seen $nets]] > 1}]
-            foreach name $nets {
-                set net [$block findNet $name]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-                if {![dict exists $eco_nets $name] && !$again} {
-                    if {[$net getNonDefaultRule] ne "NULL"} continue
-                    lassign [wire_box $net] x1 y1 x2 y2
-                    if {$x2 - $x1 > [dbu 50.0] || $y2 - $y1 > [dbu 50.0]} continue
-                }
-                dict set reroute $name $net
-            }
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            dict set reroute $name $net
         }
     }
+    close $handle
     if {[dict size $reroute] && $attempt < $attempts} {
         dict for {name net} $reroute { odb::dbWire_destroy [$net getWire] }
-        save_stage 5_3_eco_retry
+        save_stage ${eco_name}_retry
         puts "eco: [llength $markers] markers, [dict size $reroute] nets to route again in attempt [expr {$attempt + 1}]"
         exit
     }
     # Stop with the markers left, since sign-off's routing check finds them
     # too. The checkpoint is kept under its own name to read them from.
     if {[llength $markers]} {
-        save_stage 5_3_eco_markers
+        save_stage ${eco_name}_markers
         error "eco: [llength $markers] markers left after the last attempt"
     }
 
@@ -645,23 +686,23 @@ if {$step eq "extract"} {
         if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
         if {[$net getWire] eq "NULL"} { incr open_nets }
     }
-    set antenna_nets [check_antennas -report_file $reports/5_3_eco_antennas.rpt]
+    set antenna_nets [check_antennas -report_file $reports/${eco_name}_antennas.rpt]
     set route_seconds 0
-    if {[file exists $reports/5_3_eco_route_seconds.txt]} {
-        set handle [open $reports/5_3_eco_route_seconds.txt]
+    if {[file exists $reports/${eco_name}_route_seconds.txt]} {
+        set handle [open $reports/${eco_name}_route_seconds.txt]
         set route_seconds [tcl::mathop::+ {*}[read $handle]]
         close $handle
     }
     puts [format "eco: %d check markers, %d antenna nets, %d open nets, %d s of routing on %d threads" \
         [llength $markers] $antenna_nets $open_nets $route_seconds [ord::thread_count]]
-    save_stage 5_3_eco
+    save_stage ${eco_name}
 
     # Extract the routed wires again and report on those
     set_propagated_clock [all_clocks]
     set ::clock_tree_built 1
-    extract_stage 5_3_eco
+    extract_stage ${eco_name}
     puts "eco: after, [eco_figures]"
-    record_metrics 5_3_eco [dict create \
+    record_metrics ${eco_name} [dict create \
         setup_ss_ps [format %.1f [corner_slack SS max]] \
         hold_ss_ps [format %.1f [corner_slack SS min]] \
         hold_ff_ps [format %.1f [corner_slack FF min]] \

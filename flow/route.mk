@@ -36,17 +36,30 @@ $(eval $(call stage,5_2_route,5_2_route.odb,$(PINNED) flow/route_detail.tcl,\
     $(LEVEL_DIR)/5_1_grt.odb flow/route_detail.tcl flow/corners.tcl $(COMMON)))
 
 # Timing ECO between routing and fill on the levels listed: extraction,
-# repair on the extracted wires, then routing of the changed nets only. Fill starts from
-# the ECO's checkpoint there, and from the routed one elsewhere.
+# repair on the extracted wires, then routing of the changed nets only, in
+# two rounds. The second repairs on the first's own extraction what the
+# first's routed wires broke; with nothing to repair it routes nothing. Fill
+# starts from the last round's checkpoint there, and from the routed one
+# elsewhere.
 ECO_LEVELS ?= cr_top
-ROUTED := $(if $(filter $(LEVEL),$(ECO_LEVELS)),5_3_eco,5_2_route)
+ECO_ROUNDS := 5_3_eco 5_4_eco
+ROUTED := $(if $(filter $(LEVEL),$(ECO_LEVELS)),$(lastword $(ECO_ROUNDS)),5_2_route)
 ECO_INPUTS := flow/eco.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON)
 $(eval $(call stage,5_3_eco_extract,5_2_route.spef,ECO_STEP=extract $(PINNED) flow/eco.tcl,\
     $(LEVEL_DIR)/5_2_route.odb $(ECO_INPUTS)))
-$(eval $(call stage,5_3_eco_repair,5_3_eco_repair.odb,ECO_STEP=repair $(PINNED) flow/eco.tcl,\
-    $(LEVEL_DIR)/5_2_route.odb $(LEVEL_DIR)/5_2_route.spef $(ECO_INPUTS)))
-$(eval $(call stage,5_3_eco,5_3_eco.odb,STAGE_THREADS=$(LATE_THREADS) flow/eco_route.sh $(LATE_CPUS),\
-    $(LEVEL_DIR)/5_3_eco_repair.odb flow/eco_route.sh $(ECO_INPUTS)))
+
+# A round: its name, and the checkpoint that it starts from, with that
+# checkpoint's extraction
+define eco_round
+$(eval $(call stage,$(1)_repair,$(1)_repair.odb,ECO_STEP=repair ECO_FROM=$(2) ECO_NAME=$(1) $(PINNED) flow/eco.tcl,\
+    $(LEVEL_DIR)/$(2).odb $(LEVEL_DIR)/$(2).spef $(ECO_INPUTS)))
+$(eval $(call stage,$(1),$(1).odb,ECO_NAME=$(1) STAGE_THREADS=$(LATE_THREADS) flow/eco_route.sh $(LATE_CPUS),\
+    $(LEVEL_DIR)/$(1)_repair.odb flow/eco_route.sh $(ECO_INPUTS)))
+$(LEVEL_DIR)/$(1).spef: $(LEVEL_DIR)/$(1).odb
+	@test -f $$@
+endef
+$(eval $(call eco_round,5_3_eco,5_2_route))
+$(eval $(call eco_round,5_4_eco,5_3_eco))
 $(eval $(call stage,6_final,6_final.odb,ROUTED=$(ROUTED) $(PINNED) flow/route_final.tcl,\
     $(LEVEL_DIR)/$(ROUTED).odb flow/route_final.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON),\
     ROUTED=$(ROUTED)))
@@ -87,9 +100,9 @@ final: $(LEVEL_DIR)/6_final.odb
 	@grep -h "^final:" $(LOGS)/6_final.log
 	@cat $(LEVEL_DIR)/reports/6_final.metrics
 
-eco: $(LEVEL_DIR)/5_3_eco.odb
-	@grep -h "^eco:" $(LOGS)/5_3_eco_repair.log $(LOGS)/5_3_eco.log
-	@cat $(LEVEL_DIR)/reports/5_3_eco.metrics
+eco: $(LEVEL_DIR)/$(lastword $(ECO_ROUNDS)).odb
+	@for round in $(ECO_ROUNDS); do grep -h "^eco:" $(LOGS)/$${round}_repair.log $(LOGS)/$$round.log; \
+	    cat $(LEVEL_DIR)/reports/$$round.metrics; done
 
 gds: $(LEVEL_DIR)/6_final.gds
 	@grep -h "^stream_gds:" $(LOGS)/6_gds.log | grep -v merging
