@@ -637,14 +637,19 @@ if {$step eq "extract"} {
     }
     puts "eco: check of [llength $boxes] areas around [dict size $eco_nets] ECO nets, [llength $markers] markers"
 
-    # Route again both nets of every marker of this check, held ones too,
-    # long or with a non-default rule, so that the router sees both sides.
-    # The router keeps the corner-spacing rule only against wires that it
-    # routes itself. Until r29 the held net of a pair was routed again only
-    # if short and without a rule, or once the pair came back: r29 took four
-    # attempts (29, 14, 1 and 0 markers), and eight of the 14 markers of its
-    # second were pairs that its first had found. In the test on r19's route,
-    # an ECO net rerouted alone met a new held neighbour in each attempt.
+    # Route again the nets of every marker found so far: the ECO nets, and the
+    # others where they are short and have no non-default rule, so that the
+    # router sees both sides. A pair found twice has all its nets routed
+    # again. In the test on r19's route, a repeater net came back four times
+    # to the same corner of a held trunk net, where its pin leaves it no
+    # other way, and an ECO net rerouted alone met a new held neighbour in
+    # each attempt. A first try of r30 rerouted instead both nets of each
+    # marker of the last check only, long and ruled ones too. Its first round
+    # had not cleared after nine attempts (28, 7, 4, 7, 4, 2, 1, 1 and 1
+    # markers) against r29's four (29, 14, 1, 0): its rerouted long nets met
+    # new neighbours along their length, and net6083 went back and forth
+    # between a corner with _0003_ and one with net8839, two held nets that
+    # this rule reroutes together once both pairs are found.
     set seen_file $reports/${eco_name}_marker_pairs.txt
     set seen {}
     if {[file exists $seen_file]} {
@@ -653,20 +658,30 @@ if {$step eq "extract"} {
         close $handle
     }
     set handle [open $seen_file a]
-    set reroute [dict create]
     foreach marker $markers {
         lassign $marker type nets where
         set again [expr {[lsearch -exact $seen $nets] >= 0}]
         puts "eco: $type between [join $nets { and }] at $where[expr {$again ? ", found before" : ""}]"
         puts $handle $nets
         lappend seen $nets
-        foreach name $nets {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            dict set reroute $name $net
-        }
     }
     close $handle
+    set reroute [dict create]
+    if {[llength $markers]} {
+        foreach nets [lsort -unique $seen] {
+            set again [expr {[llength [lsearch -all -exact $seen $nets]] > 1}]
+            foreach name $nets {
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                if {![dict exists $eco_nets $name] && !$again} {
+                    if {[$net getNonDefaultRule] ne "NULL"} continue
+                    lassign [wire_box $net] x1 y1 x2 y2
+                    if {$x2 - $x1 > [dbu 50.0] || $y2 - $y1 > [dbu 50.0]} continue
+                }
+                dict set reroute $name $net
+            }
+        }
+    }
     if {[dict size $reroute] && $attempt < $attempts} {
         dict for {name net} $reroute { odb::dbWire_destroy [$net getWire] }
         save_stage ${eco_name}_retry
