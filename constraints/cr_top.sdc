@@ -10,7 +10,8 @@ if {$cr_mode eq "shift"} {
     create_clock -name clk -period 1000 [get_ports clk]
 }
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
+set clock_setup_uncertainty 30
+set_clock_uncertainty -setup $clock_setup_uncertainty [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # Clock-pin slew limit of the sign-off at the typical corner, held at every

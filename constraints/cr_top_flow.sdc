@@ -2,6 +2,16 @@
 set cr_mode flow
 source constraints/cr_top.sdc
 
+# Guard for the copies' timing views (doc/design_review.rst, D10). A view
+# holds each input's setup time as one figure, from the nominal delays at a
+# sharp input edge, which is optimistic by about a tenth of the data and
+# clock delays inside the copy plus what the input's slew adds: 38 ps on
+# u_slice0's in_valid in r29, where flat timing read -8.7 ps and the top's
+# view +30.8 ps. Every stage of the flow times the checks at the copies'
+# clock pins with 40 ps more setup uncertainty than the clock's; sign-off and
+# flat timing read the mode files, which leave it out.
+set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + 40}] [get_pins u_slice*/clk]
+
 # Give paths from scan_en ten cycles, and keep their hold check on the launch
 # edge. scan_en switches only in scan shift, whose clock is 10 ns, and the
 # func sign-off holds it at 0 by case analysis while shift times it at 10 ns.

@@ -451,3 +451,55 @@ rows are what answers each.
        changed net is routed and timed as the repair goes. The copy keeps the order of its
        signed-off run.
      - r29: global route +2.8 ps with hold at FF +2.1 ps, routed +30.1 ps before its ECO
+
+r29's sign-off and its flat timing showed three more faults, in the ECO and in the copy's
+timing views. These rows are what answers each; the ECO of commit b6f81ab carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D10
+     - The copy's timing views hold each input's setup and hold time as one figure, from
+       the nominal delays (without the SDC's derates; a view written with them swapped came
+       out byte for byte equal) at a sharp input edge. ``u_slice0``'s ``in_valid`` reads
+       -68.2 ps of setup in the SS view, which the copy timed alone gives exactly with the
+       derates at 1.0 and no input slew; with the derates and the 55 ps of slew that the
+       top drives into the pin it gives -30.4 ps (19.7 ps from the derates, 18.5 ps from
+       the slew). r29's top read +30.8 ps on the ``eq_valid`` link in its views, and flat
+       timing read -8.7 ps.
+     - high
+     - The top's ECO times every check at a copy's clock pin with 40 ps more setup
+       uncertainty than the SDC gives (``guard_block_links`` in ``flow/eco.tcl``). Sign-off
+       and flat timing read the SDC as it is. The views themselves are not corrected; the
+       integration notes say so.
+     - r29's final database with the guard read -9.7 ps on that link, flat timing -8.7 ps;
+       r30 (see its record)
+   * - D11
+     - The ECO repaired in one round and timed the nets that it made without wires. r29's
+       ECO routed two of them longer than their pins' distance and left ``wire6117/A`` at
+       438 ps and ``place5006/A`` at 327 ps against the 320 ps slew limit at SS; its own
+       extraction counted four slew violations, and sign-off's ``electrical`` group failed.
+     - high
+     - The ECO runs in two rounds: the second repairs, on the first round's extraction,
+       what the first round's routed wires broke, and routes only what it changed.
+     - r30 (pending)
+   * - D12
+     - The ECO rerouted the held net of a marker only when it was short and had no
+       non-default rule, or once the pair came back, and r29 took four attempts (29, 14, 1
+       and 0 markers). Rerouting both nets of each marker of the last check instead, long
+       and ruled ones too, was tried in a first try of r30 (commit 33875ef): its first round
+       had not cleared after nine attempts (28, 7, 4, 7, 4, 2, 1, 1 and 1 markers), as the
+       rerouted long nets met new neighbours along their length and ``net6083`` went back
+       and forth between corners with two held nets.
+     - low
+     - The rule of r29 is restored: it reroutes the nets of every pair found so far, so the
+       two corners of ``net6083`` are routed together once both are found. The markers are
+       M3 and M2 corner spacing between an ECO net and a held net, which the router does not
+       keep against held wires; no rule that reroutes fewer nets was found.
+     - r30 (pending)

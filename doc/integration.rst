@@ -434,3 +434,16 @@ them for the setup of ``dm_``. The views and the routed top meet every budget at
 The smallest margin is the hold of ``eq_`` at FF, 23.2 ps on the routed top, 41.6 ps in the
 views and 30.3 ps in flat timing. No port path of this run touches the SRAM, so none of these
 figures is an estimate.
+
+The views hold each input's setup and hold time as one figure, written by
+``write_timing_model`` from the nominal delays, without the SDC's 5% derates, at a sharp input
+edge. On the copy of run r29, ``in_valid`` reads -68.2 ps of setup in the SS view, which the
+copy timed alone gives exactly with the derates at 1.0 and no input slew; with the derates and
+the 55 ps of slew that the top drives into the pin it gives -30.4 ps. A setup figure of a view
+is therefore optimistic by about a tenth of the data and clock delays inside the block behind
+the pin, plus what the input's slew adds to them; a hold figure is optimistic by the derates'
+share and pessimistic by the slew's. The same holds for the top's own views, and it is the
+likely cause of the flat figures for ``eq_`` above reading below the views. The top's ECO
+times the links into its copies with a 40 ps guard for it (``doc/design_review.rst``, D10). A
+chip team that times the block by its views should keep a margin of that size on the block's
+inputs and drive them with sharp edges, or time the block flat.

@@ -314,9 +314,9 @@ What sign-off leaves open
 -------------------------
 
 The sign-off command passes a group with a note where it left part of the question out or
-estimated it. The notes below are those of the copy's sign-off run on the copy rebuilt for
-release 1.1, whose figures equal r15's, with what stands in for each. The top's notes
-were not read on that work, because its top has not yet reached sign-off.
+estimated it. The first table holds the notes of the copy's sign-off run on the copy rebuilt
+for release 1.1, whose figures equal r15's, with what stands in for each; the second those
+of the top's run, read from its ``report.json``.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +388,58 @@ were not read on that work, because its top has not yet reached sign-off.
    * - ``mutants``
      - survivors 13, 100 and 109
      - Listed under Mutants above.
+
+The top's run (r30) adds these notes; those that it shares with the copy's are answered
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - group
+     - note
+     - reason, and what covers it
+   * - ``slack``
+     - the copies are timed by the project's Liberty views as given, not flat
+     - ``scripts/flat_timing.sh`` times the top with both netlists and both extractions at
+       SS, TT and FF in both modes. The views are optimistic at the copies' inputs by about
+       a tenth of the delays inside the copy (``doc/design_review.rst``, D10); the top's
+       ECO keeps a 40 ps guard there, and flat timing judges.
+   * - ``size``
+     - cells inside ``cr_slice`` are not counted
+     - The copy's own run counts them.
+   * - ``lvs``
+     - the copies are traced to their pins and not checked inside
+     - The copy's own run checks it, on the GDS that the top merges.
+   * - ``macros``
+     - the SRAM is not placed at this level, so its views were not compared
+     - The copy's run compares them.
+   * - ``power``
+     - each copy counts with the 48.82 mW of its own run
+     - The copy's activity comes from its own run of the top's bench.
+   * - ``ir``
+     - static, with ideal supplies at the 100 VDD and 96 VSS points of ``power.sources``
+     - The points are the bumps over the top (``scripts/bump_sources.py``); the drop from
+       the bumps to the package is not part of the block.
+   * - ``drc``
+     - the deck ran on 320 of the die's 1,600 windows; 699,123 markers in 16 rules that
+       stock blocks break too are not judged
+     - The command samples windows at this size. Other windows were not drawn.
+   * - ``crossings``
+     - Gray coding, pulse widths and the data's stability are left to the bench
+     - The paths between the clocks go through toggle synchronizers and held registers
+       (``constraints/cr_top.sdc``); the top's bench runs ``ring_clk`` at 10 ns with a
+       random phase to ``clk`` in each test.
+   * - ``constrained``
+     - ``rst_n`` and ``ring_rst_n`` are timed by ``set_max_delay`` alone, with no port budget
+     - Each reset enters a synchronizer; the 1 ns bound is written in the SDC with its
+       reason.
+   * - ``mutants``
+     - survivor 27, and 107 controls set aside by rule
+     - Survivor 27 is answered under Mutants above.
+   * - ``record``
+     - 16 figures written to ``runs/signoff.csv`` and not compared
+     - The targets are compared in their own groups; the record is for the history.
 
 Known gaps
 ----------

@@ -26,7 +26,7 @@ proc ::sta::sta_warn {id message} {
 }
 foreach command {set_input_delay set_output_delay set_case_analysis set_load set_driving_cell
         set_timing_derate set_false_path set_max_delay set_min_delay set_multicycle_path
-        set_clock_groups set_disable_timing create_clock create_generated_clock} {
+        set_clock_groups set_disable_timing set_clock_uncertainty create_clock create_generated_clock} {
     set origin [namespace origin $command]
     rename $origin ${origin}_checked
     proc $origin {args} [format {

@@ -205,42 +205,6 @@ proc release_wires {nets} {
     }
 }
 
-# Guard the setup checks at the hardened blocks' clock pins. A block's timing
-# view, written by write_timing_model from the block's routed database with
-# the derates of its SDC, holds each input's setup time as if the data inside
-# ran early (x0.95) and the clock late (x1.05), the reverse of a setup check.
-# In r29, u_slice0's in_valid read -68.2 ps of setup in the view, where the
-# copy timed alone (167.3 ps of data, 214.9 ps of clock, 17.2 ps of setup)
-# gives -30.4 ps and the swapped derates -68.9 ps; flat timing read -8.7 ps
-# where the top's view read +30.8 ps. The error is a tenth of the data and
-# clock delays inside the block, 38 ps there. The repair therefore times
-# every check at a block's clock pin with eco_view_guard more uncertainty
-# than the SDC's. It times the repair only; sign-off and flat timing read the
-# SDC as it is, and flat timing judges the links.
-set eco_view_guard 40.0
-proc guard_block_links {} {
-    global level eco_view_guard
-    set handle [open constraints/$level.sdc]
-    set text [read $handle]
-    close $handle
-    if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text -> uncertainty]} {
-        error "eco: no setup uncertainty in constraints/$level.sdc"
-    }
-    sta::find_timing 1
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            set pin [sta::find_pin [$iterm getName]]
-            if {$pin ne "NULL" && [sta::is_clock $pin]} { lappend pins $pin }
-        }
-    }
-    if {![llength $pins]} { error "eco: no clock pin found on the hardened blocks" }
-    set_clock_uncertainty -setup [expr {$uncertainty + $eco_view_guard}] $pins
-    puts [format "eco: setup uncertainty %.1f ps at %d block clock pins (SDC's %.1f ps and a guard of %.1f ps)" \
-        [expr {$uncertainty + $eco_view_guard}] [llength $pins] $uncertainty $eco_view_guard]
-}
-
 # The ECO takes four kinds of session: extraction of the routed wires, then
 # repair, legalization and pin access, then the route of the changed nets and
 # a check of them, which alternate until the check is clean. The
@@ -272,10 +236,6 @@ if {$step eq "extract"} {
     read_sdc constraints/${level}_flow.sdc
     set before [dict create setup_ss [corner_slack SS max] hold_ff [corner_slack FF min]]
     puts "eco: before, [eco_figures]"
-    if {[llength $block_lefs]} {
-        guard_block_links
-        puts [format "eco: with the guard, setup SS %.1f ps" [corner_slack SS max]]
-    }
 
     # Note every cell's place and every net's pins
     set places [dict create]
@@ -311,7 +271,6 @@ if {$step eq "extract"} {
     report_check_types -max_slew -violators
     set slew_report [sta::redirect_string_end]
     read_sdc constraints/${level}_flow.sdc
-    if {[llength $block_lefs]} { guard_block_links }
     set slew_buffers 0
     foreach line [split $slew_report \n] {
         set pin [lindex $line 0]

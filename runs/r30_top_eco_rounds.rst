@@ -1,0 +1,74 @@
+r30: the top's ECO in two rounds, with a guard for the copies' views
+=====================================================================
+
+r30 resumes the build of r29 (``runs/r29_top_rebuild.rst``) at its ECO, in the same clone
+and build folder, after three changes to the ECO that answer r29's sign-off and flat timing
+(``doc/design_review.rst``, D10 to D12). Make redid the stages from the ECO's extraction on,
+since ``flow/eco.tcl`` changed, and kept every stage before it and the copy. Every figure
+below is from r30's own logs and reports unless it names another run.
+
+Why flat timing failed in r29
+-----------------------------
+
+r29's flat timing failed at -8.7 ps (func, SS) on ``eq_valid`` into ``u_slice0``'s
+``g_lane[0].u_lane.g_gate[2].u_gate.enable`` register, where the top's sign-off run read
++30.8 ps. The wire and the cells of the top's side are the same in both; the difference is
+the copy's timing view. Its SS view holds ``in_valid``'s setup time as one scalar figure,
+-68.2 ps (fall; rise -75.8 ps), and its hold time as another. The copy timed alone on its
+routed wires at SS with the views' SDC (scratch runs of ``openroad`` on r29's
+``cr_slice/6_final.odb`` and its SPEF) gives, from the pin:
+
+.. list-table:: ``in_valid`` to the enable register of lane 0, gate 2, in ``u_slice0`` (SS, fall)
+   :header-rows: 1
+
+   * - part
+     - SDC's derates, 55 ps input slew (ps)
+     - derates at 1.0, no input slew (ps)
+   * - data, pin to D (four buffers and an AND)
+     - 167.3
+     - 140.8
+   * - clock, pin to CLK
+     - 214.9
+     - 226.2
+   * - library setup time
+     - 17.2
+     - 17.2
+   * - setup seen at the pin (data + setup - clock)
+     - -30.4
+     - -68.2
+
+The second column equals the view to 0.01 ps: ``write_timing_model`` writes the nominal delays
+at a sharp input edge. A view written with the derates swapped (0.95 late, 1.05 early) came out
+byte for byte equal to the project's, so the view does not read the derates at all. Of the
+38 ps between the columns, 19.7 ps are the derates on the copy's data and clock, and 18.5 ps
+the 55 ps of slew that the top drives into the pin (the first buffer, ``hold4262``, takes
+43.6 ps there and 23.5 ps at a sharp edge). The view's setup figures are therefore
+optimistic by about a tenth of the delays inside the copy plus what the input slew adds, and
+its hold figures optimistic by the derates' share and pessimistic by the slew's. The top with
+the guard below on r29's final database read -9.7 ps on the same link and -2.5 ps on
+``u_slice1``'s ``in_valid``; no other link into a copy fell below +18.8 ps.
+
+Changes in the ECO
+------------------
+
+* Guard (D10). The ECO's repair times every check at a copy's clock pin with 70 ps of setup
+  uncertainty, the SDC's 30 ps and a guard of 40 ps (``guard_block_links`` in
+  ``flow/eco.tcl``). Sign-off and flat timing read the SDC as it is. The flow that r30 ran
+  (commit b6f81ab) explains the guard in its comment by swapped derates; the scalar figure
+  at a sharp edge was found while r30 ran, and the comment was corrected after it.
+* Two rounds (D11). The second round repairs on the first round's extraction what the first
+  round's routed wires broke, and routes only what it changed.
+* Marker rule (D12). A first try of r30 (commit 33875ef) rerouted both nets of each marker
+  of the last check, long and ruled ones too. Its first round had not cleared after nine
+  attempts (28, 7, 4, 7, 4, 2, 1, 1 and 1 markers), as ``net6083`` went back and forth
+  between a corner with ``_0003_`` and one with ``net8839``; it was stopped in its tenth
+  attempt, and commit b6f81ab restores r29's rule, which reroutes the nets of every pair
+  found so far. The repair of that try, on the same inputs as r30's, read:
+
+::
+
+    eco: before, setup SS 30.1 ps, setup FF 248.9 ps, hold SS 42.4 ps, hold FF 13.1 ps, 71 slew and 0 capacitance violations
+    eco: setup uncertainty 70.0 ps at 8 block clock pins (SDC's 30.0 ps and a guard of 40.0 ps)
+    eco: with the guard, setup SS -9.9 ps
+    eco: repaired, setup SS 11.4 ps, setup FF 216.3 ps, hold SS 47.1 ps, hold FF 20.0 ps, 0 slew and 0 capacitance violations
+    eco: 175 added, 2 resized, 0 removed and 0 moved cells
