@@ -72,3 +72,55 @@ Changes in the ECO
     eco: with the guard, setup SS -9.9 ps
     eco: repaired, setup SS 11.4 ps, setup FF 216.3 ps, hold SS 47.1 ps, hold FF 20.0 ps, 0 slew and 0 capacitance violations
     eco: 175 added, 2 resized, 0 removed and 0 moved cells
+
+The ECO
+-------
+
+r30 ran the ECO of commit b6f81ab: the guard in the ECO only, two rounds, r29's marker rule.
+Each round's repair reads the checkpoint before it with its extraction; "guarded" figures
+carry the 40 ps guard at the copies' clock pins, the others are the flow's SDC alone. From
+the logs ``5_3_eco_repair.log``, ``5_3_eco.log``, ``5_4_eco_repair.log`` and
+``5_4_eco.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - round 1 (from the detailed route)
+     - round 2 (from round 1)
+   * - before: setup SS, hold FF, slew violations
+     - +30.1 ps, +13.1 ps, 71
+     - +30.7 ps, +18.8 ps, 4
+   * - guarded setup SS before and after the repair
+     - -9.9 ps, +11.4 ps
+     - -9.3 ps, +11.7 ps
+   * - cells added and resized
+     - 175, 2 (61 slew buffers halfway)
+     - 12, 2
+   * - nets routed (of them crossing an edited cell)
+     - 441 (88)
+     - 48 (21)
+   * - check markers per attempt
+     - 28, 14, 1, 0
+     - 5, 2, 1, 2, 3, 1, 0
+   * - routing time on 10 threads
+     - 1,525 s
+     - 904 s
+   * - after, by its extraction: setup SS, setup FF, hold SS, hold FF, slew violations
+     - +30.7, +236.3, +46.4, +18.8 ps, 4
+     - +51.2, +238.9, +46.4, +20.1 ps, 0
+
+Round 1's repair read +11.4 ps guarded on the ``eq_valid`` link into ``u_slice0`` after
+upsizing ``place6116`` (BUFx5 to BUFx6f) and ``place6114`` (BUFx3 to BUFx12f). The repair
+times a resized cell's nets without their extracted wires (EST-0027: no estimated
+parasitics, so no wire at all), and routed and extracted the link read -9.3 ps guarded
+again: the larger ``place6114`` loaded ``place6115`` (17.4 to 19.5 fF, 47.2 to 64.6 ps),
+and the arrival at the pin moved only from 1,228.8 to 1,226.2 ps. Round 2's repair, on
+round 1's extraction, resized two cells and added 12; routed and extracted, the top's worst
+path reads +51.2 ps unguarded, so the link reads at least +11.2 ps guarded. Round 1 left four
+slew violations, as r29's single round did; round 2 repaired them and left none. The markers of both rounds
+are M2 and M3 corner spacing between a rerouted net and a held one, most in the column at
+x 477 to 494 um, y 74 to 85 um; round 2 took seven attempts there.
+
+The final stage read, by the flow's extraction: setup +51.2 ps at SS, hold +46.4 ps at SS
+and +20.1 ps at FF (estimated: -2.1, 45.2 and 9.9 ps).
