@@ -75,6 +75,47 @@ if {[llength $far_clock_pins]} {
     $far_buffer setPlacementStatus PLACED
 }
 
+# Give a clock port whose first load the tree builder left far from its pin
+# a root buffer beside the pin. In r29 the builder's wire repair put
+# ring_clk's first buffer (wire6500) 130 um from its pin on the west edge,
+# and the SDC's driving cell gave that buffer's input 91.5 ps of slew at SS
+# and 69.1 ps at TT on the extracted wire, against the 60 ps clock-path
+# limit. clk gets its root from the trunk (flow/clock_trunk.tcl). Only a
+# level with hardened blocks does this; the copy keeps the tree of its
+# signed-off run.
+if {[llength $block_lefs]} {
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {[$port getName] eq "clk" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set box [$port getBBox]
+        set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set loads [$net getITerms]
+        set farthest 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            set farthest [expr {max($farthest, abs($x - $port_x) + abs($y - $port_y))}]
+        }
+        if {$farthest <= [dbu 20.0]} continue
+        set core [$block getCoreArea]
+        set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [dbu 2.0])}]
+        set y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [dbu 2.0])}]
+        set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clkbuf_port_root_[$port getName]]
+        set root_net [odb::dbNet_create $block clkbuf_port_root_[$port getName]_net]
+        $root_net setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+        [$root findITerm A] connect $net
+        [$root findITerm Y] connect $root_net
+        $root setLocation $x $y
+        $root setPlacementStatus PLACED
+        puts [format "cts: root buffer beside the %s pin, whose farthest load was %.1f um away" \
+            [$port getName] [um $farthest]]
+    }
+}
+
 # Split the leaf nets that miss the clock slew limit
 source flow/clock_slew.tcl
 
