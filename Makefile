@@ -39,7 +39,7 @@ define stage
 $(LEVEL_DIR)/$(2): $(HASH)/$(1)
 	$$(call run,$(1),$(3))
 $(HASH)/$(1): $(4) FORCE
-	@$$(STAMP) $$@ $(4) $(5)
+	@STAMP_OUTPUT=$(LEVEL_DIR)/$(2) $$(STAMP) $$@ $(4) $(5)
 endef
 
 # Technology set-up

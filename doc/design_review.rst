@@ -479,7 +479,9 @@ timing views. These rows are what answers each; the ECO of commit b6f81ab carrie
        and flat timing read the SDC as it is. The views themselves are not corrected; the
        integration notes say so.
      - r29's final database with the guard read -9.7 ps on that link, flat timing -8.7 ps;
-       r30 (see its record)
+       r30: flat timing +10.2 ps at func SS (``eq_valid`` into ``u_slice7``), pass in all
+       six runs. From commit a45d802 the guard sits in the top's flow constraints, so every
+       stage repairs with it (r31, not yet routed).
    * - D11
      - The ECO repaired in one round and timed the nets that it made without wires. r29's
        ECO routed two of them longer than their pins' distance and left ``wire6117/A`` at
@@ -488,7 +490,8 @@ timing views. These rows are what answers each; the ECO of commit b6f81ab carrie
      - high
      - The ECO runs in two rounds: the second repairs, on the first round's extraction,
        what the first round's routed wires broke, and routes only what it changed.
-     - r30 (pending)
+     - r30: round 1 left four slew violations and the ``eq_valid`` link at -9.3 ps guarded,
+       round 2 left none and +51.2 ps; sign-off's ``electrical`` group passed
    * - D12
      - The ECO rerouted the held net of a marker only when it was short and had no
        non-default rule, or once the pair came back, and r29 took four attempts (29, 14, 1
@@ -502,4 +505,49 @@ timing views. These rows are what answers each; the ECO of commit b6f81ab carrie
        two corners of ``net6083`` are routed together once both are found. The markers are
        M3 and M2 corner spacing between an ECO net and a held net, which the router does not
        keep against held wires; no rule that reroutes fewer nets was found.
-     - r30 (pending)
+     - r30: 28, 14, 1 and 0 markers in round 1, as r29; 5, 2, 1, 2, 3, 1 and 0 in round 2
+
+r30's own checks found three more faults. These rows are what answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D13
+     - The tree builder's wire repair put ``ring_clk``'s first buffer 130 um from its pin
+       on the west edge (r29's tree, kept in r30), and its input read 91.5 ps at SS and
+       69.1 ps at TT against the 60 ps clock-path limit. Sign-off's ``clocks`` group passed;
+       ``scripts/clock_slew.sh`` failed.
+     - medium
+     - The top's tree stage puts a root buffer beside a clock pin whose farthest load is
+       over 20 um away (commit d0da59e); ``clk`` has its trunk root there already.
+     - not yet run through sign-off (r31)
+   * - D14
+     - The ECO holds routed nets as plain shapes, so the router keeps only the LEF's
+       spacing to a held rule net: two ECO nets ran 0.024 um beside ``clock_wide`` nets on
+       M4, where the rule asks 0.048 um (``scripts/ndr_spacing.py`` on r30).
+     - medium
+     - The ECO holds a rule net widened on each side by what its rule's spacing adds to the
+       layer's (``hold_wires`` in ``flow/eco.tcl``).
+     - a scratch ECO route on r30's last checkpoint with ``net6115`` and ``net4975``
+       unwired: the previous hold left ``net6115`` 0.024 um beside
+       ``clkbuf_trunk_w_repeater1_net`` on M4, the widened hold left no pair
+       (``scripts/ndr_spacing.py``); not yet in a full ECO
+   * - D15
+     - The correlation and stage-margin checks test that their checkpoints come from one
+       run by file dates. After the copy's global route ran again with a byte-equal result,
+       make rightly redid nothing after it, and both checks stopped on the copy with
+       "6_final.odb is older than 5_1_grt.odb".
+     - low
+     - ``flow/stamp.py`` writes beside each stamp the digest of every input and the
+       stage's output, and both checks ask ``scripts/same_run.py``, which passes when every
+       recorded input still has its digest and no output or named companion is older than
+       its stamp.
+     - ``tests/cases/same_run_stale.sh`` (passes a chain built in order and one rewritten
+       byte for byte, fails a changed input and a stage not run after its stamp changed);
+       not yet on a full build, whose stamps get their records at the next make

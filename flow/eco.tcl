@@ -158,18 +158,31 @@ proc crosses_block {x1 y1 x2 y2} {
 # those wires and routes only the changed nets. A plain detailed_route on
 # the routed top starts over on every net. The held nets' own wires are
 # detached meanwhile, since the router deletes them, and their guides too,
-# since it rejects a special net's guides.
+# since it rejects a special net's guides. A held net with a non-default
+# rule is held widened on each side by what its rule's spacing adds to the
+# layer's, since the router keeps only the layer's spacing to a special
+# net: in r30 two ECO nets ran 0.024 um beside clock_wide nets on M4, whose
+# rule asks 0.048 um.
 proc hold_wires {nets} {
     global held_guides held_wire
     foreach net $nets {
         set swire [odb::dbSWire_create $net ROUTED]
+        set rule [$net getNonDefaultRule]
         foreach shape [wire_shapes $net] {
             lassign $shape kind object x y x1 y1 x2 y2
             if {$kind eq "via"} {
                 odb::dbSBox_create $swire $object $x $y NONE
-            } else {
-                odb::dbSBox_create $swire $object $x1 $y1 $x2 $y2 NONE
+                continue
             }
+            set grow 0
+            if {$rule ne "NULL"} {
+                set layer_rule [$rule getLayerRule $object]
+                if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$object getSpacing]} {
+                    set grow [expr {[$layer_rule getSpacing] - [$object getSpacing]}]
+                }
+            }
+            odb::dbSBox_create $swire $object [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] \
+                [expr {$y2 + $grow}] NONE
         }
         foreach patch [wire_patches $net] {
             odb::dbSBox_create $swire {*}$patch NONE

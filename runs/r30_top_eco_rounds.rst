@@ -124,3 +124,94 @@ x 477 to 494 um, y 74 to 85 um; round 2 took seven attempts there.
 
 The final stage read, by the flow's extraction: setup +51.2 ps at SS, hold +46.4 ps at SS
 and +20.1 ps at FF (estimated: -2.1, 45.2 and 9.9 ps).
+
+Sign-off and own checks
+-----------------------
+
+``make signoff`` in the clone at commit b6f81ab (``scripts/signoff.sh``: the sign-off command
+with ``--record`` at both levels, then the own checks) took from 23:07 to 02:22 UTC, the ECO
+included, and ended with status 2 for the five failed own checks:
+
+* ``cr_slice``: SIGNOFF PASS, 28 groups passed. ``signoff run signoff/cr_slice.toml
+  --release`` at commit 33875ef, whose copy inputs are those of b6f81ab: SIGNOFF PASS, 29
+  passed (1,910 s on 4 jobs).
+* ``cr_top``: SIGNOFF PASS, 29 groups passed (3,714 s): setup +52.6 ps at SS and hold
+  +20.1 ps at FF in the top's views, electrical with no slew miss, routing with no marker,
+  DRC 0 judged on 320 of 1,600 windows, IR drop 1.88%. Its notes are in
+  ``doc/verification.rst`` (What sign-off leaves open).
+
+The own checks: 11 passed and 5 failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - check
+     - result
+     - figures
+   * - scan shift, both levels
+     - pass
+     - every chain flushed
+   * - four-state reset simulation
+     - pass
+     - 40 of 40 checks
+   * - flat timing
+     - pass
+     - 6 of 6 corner and mode runs; func SS setup +10.2 ps (``eq_valid`` into ``u_slice7``),
+       hold +20.7 ps; TT +142.6 and +18.3 ps; FF +208.6 and +10.2 ps; copies' registers
+       within 11.1 ps of the top's (r29: -8.7 ps at func SS)
+   * - clock slew, ``cr_slice``
+     - pass
+     - 6 of 6 runs
+   * - clock slew, ``cr_top``
+     - fail
+     - ``wire6500/A`` at 91.5 ps (SS) and 69.1 ps (TT) against 60 ps, 59.6 ps at FF; the
+       only pin over. The tree builder's wire repair put ``ring_clk``'s first buffer 130 um
+       from its pin on the west edge, in r29's tree stage, which r30 kept.
+   * - SLVT share, utilization, M6 track spacing
+     - pass
+     - 0.43% SLVT of 438,891 logic cells; copy 53.6%
+   * - non-default rule spacing, ``cr_top``
+     - fail
+     - two pairs on M4 at 0.024 um against the ``clock_wide`` rule's 0.048 um:
+       ``clkbuf_trunk_w_repeater1_net`` with ``net6115`` at (416.1, 147.1) um and
+       ``clkbuf_slew_37_net`` with ``net4975`` at (492.6, 78.4) um. Both other nets were
+       routed by the ECO, which holds the rule nets as plain shapes, so the router keeps
+       only the LEF's spacing to them.
+   * - correlation, ``cr_top``
+     - fail (listed)
+     - 43.4% of 1,586 kept nets within 10%, capacitance 1.071, and the ECO rule (89 of
+       1,675 compared nets changed, over 5%)
+   * - correlation and stage margins, ``cr_slice``
+     - fail
+     - not measured: both stop because ``cr_slice/6_final.odb`` is older than
+       ``5_1_grt.odb``. The copy's global route ran again after each change to its script
+       in r29's work and came out byte for byte equal, so make redid nothing after it; the
+       checks' test of one run by file dates reads that as two runs. The copy is r15's, whose
+       figures are 56.7% and a stage-margin pass (worst -19.5 ps).
+   * - stage margins, ``cr_top``
+     - pass
+     - the margins measured on r28 predict 43.4, 40.9 and 39.8 ps at placement, tree and
+       global route against 51.2 ps routed after the ECO: -7.8, -10.3 and -11.4 ps, 3 of
+       3 within 20 ps
+
+r30's top is therefore signed off by the sign-off command at both levels and passes flat
+timing, and it is not a release: the top's clock slew and rule spacing fail, and the copy's
+two checks could not measure.
+
+Open after r30
+--------------
+
+* The ``ring_clk`` pin's first buffer: commit d0da59e puts a root buffer beside a clock pin
+  whose farthest load is over 20 um away (top only). Not yet run through sign-off.
+* The ECO's routes beside rule nets: the held rule nets need the rule's spacing as the
+  router sees them, for example by holding them widened by the rule's extra spacing.
+* The checks' test of one run by file dates fails after a byte-equal rerun; it should test
+  what make tests, the contents.
+* The ECO's repair times a resized cell's nets without wires, so a round's gain on a long
+  link can vanish once routed (round 1 above). A second round catches it.
+* The guard of 40 ps now sits in the top's flow constraints (commit a45d802), so every stage
+  repairs the links into the copies with it. r31, a rebuild of the top at a45d802 and then
+  d0da59e, reached global route with +31.4 ps guarded after its repair and hold -0.1 ps at
+  FF (the ECO repairs hold to 20 ps); it was stopped before detailed route so as not to run
+  two large jobs beside r30's sign-off, and resumed from the tree stage at d0da59e.

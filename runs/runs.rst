@@ -397,3 +397,32 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 11,790 final
      - 1,377
      - 78.1% of the core, copies included
+   * - r30
+     - cr_top
+     - b6f81ab by ``make signoff`` in r29's clone and build folder, from the ECO on (a first
+       try at 33875ef was stopped in its ECO's tenth attempt); the copy unchanged
+     - ECO in two rounds (4 and 7 attempts), GDS; SIGNOFF PASS at both levels (top 29
+       groups, setup +52.6 ps, hold +20.1 ps); flat timing pass (+10.2 ps); own checks
+       fail on the top's clock slew (one pin, 91.5 ps) and rule spacing (two M4 pairs)
+     - +51.2 final (SS, flow)
+     - 0
+     - +20.1 final (FF)
+     - 0
+     - 0 (router), 0 judged (deck)
+     - 11,802 final
+     - 1,379
+     - 78.1% of the core, copies included
+   * - r31
+     - cr_top
+     - a45d802 (guard in the flow constraints) in a fresh clone, the copy's build folder
+       of r29 copied in; stopped after global route, resumed at d0da59e from the tree
+     - global route (first pass); the second pass was running when the session ended
+     - +79.8 at placement, +24.7 after the tree, -16.2 routed and +31.4 repaired at global
+       route (SS, flow, guarded)
+     - 0
+     - -0.1 (FF, global route)
+     - 0
+     - not routed
+     - 10,922 at global route
+     - 1,316
+     - 78.1% of the core, copies included

@@ -16,12 +16,14 @@ if {[info exists ::env(EXTRACTED_SPEF)]} { set extracted $::env(EXTRACTED_SPEF) 
 foreach path [list $level_dir/5_1_grt.odb $level_dir/6_final.odb $extracted $rc_file] {
     if {![file exists $path]} { error "correlation: missing $path" }
 }
-set ordered [list $level_dir/5_1_grt.odb $level_dir/6_final.odb $level_dir/6_final.odb $extracted]
-foreach {earlier later} $ordered {
-    if {[file mtime $later] + 1 < [file mtime $earlier]} {
-        error "correlation: $later is older than $earlier, so the two come from different runs"
-    }
+# The two checkpoints and the extraction must be one build, read from the
+# contents that make recorded: a stage run again with a byte-equal result
+# leaves later stages older than it (scripts/same_run.py)
+if {[catch {exec python3 scripts/same_run.py $level_dir $level_dir/5_1_grt.odb \
+        $level_dir/6_final.odb=$extracted} result]} {
+    error "correlation: the checkpoints are not one build: $result"
 }
+puts $result
 file mkdir $out_dir
 
 # Open the global-route checkpoint with the pre-route RC

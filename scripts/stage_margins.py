@@ -2,6 +2,7 @@
 """Stage margins against routed timing"""
 
 import os
+import subprocess
 import re
 import sys
 
@@ -84,18 +85,20 @@ def main():
             wns = figure(os.path.join(reports, name + ".metrics"), key)
             rows.append((stage, name, wns, margins[stage]))
 
-        # Figures of an unfinished rebuild mix two runs: the checkpoints must
-        # follow each other, and each stage's figures must come after its input
+        # Figures of an unfinished rebuild mix two builds. Whether the
+        # checkpoints and their figures are one build is read from the
+        # contents that make recorded (scripts/same_run.py), since a stage
+        # run again with a byte-equal result leaves later stages older.
         names = [name for _, name, _ in STAGES] + [ROUTED[0]]
         level_dir = os.path.dirname(reports.rstrip("/"))
-        databases = [os.path.join(level_dir, name + ".odb") for name in names]
-        for earlier, later in zip(databases, databases[1:]):
-            if os.path.getmtime(later) + 1 < os.path.getmtime(earlier):
-                raise InputError(f"{later} is older than {earlier}, so the two come from different runs")
-        for name, source in zip(names[1:], databases):
-            metrics = os.path.join(reports, name + ".metrics")
-            if os.path.getmtime(metrics) + 1 < os.path.getmtime(source):
-                raise InputError(f"{metrics} is older than its stage's input {source}")
+        wanted = [os.path.join(level_dir, name + ".odb") + "=" + os.path.join(reports, name + ".metrics")
+                  for name in names]
+        result = subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                              "same_run.py"), level_dir] + wanted,
+                                capture_output=True, text=True)
+        print(result.stdout.strip())
+        if result.returncode != 0:
+            raise InputError("the checkpoints are not one build (same_run above)")
     except InputError as error:
         print(f"stage_margins: FAIL {error}")
         return 2
