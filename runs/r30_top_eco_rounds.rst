@@ -202,16 +202,24 @@ two checks could not measure.
 Open after r30
 --------------
 
-* The ``ring_clk`` pin's first buffer: commit d0da59e puts a root buffer beside a clock pin
-  whose farthest load is over 20 um away (top only). Not yet run through sign-off.
-* The ECO's routes beside rule nets: the held rule nets need the rule's spacing as the
-  router sees them, for example by holding them widened by the rule's extra spacing.
-* The checks' test of one run by file dates fails after a byte-equal rerun; it should test
-  what make tests, the contents.
-* The ECO's repair times a resized cell's nets without wires, so a round's gain on a long
-  link can vanish once routed (round 1 above). A second round catches it.
-* The guard of 40 ps now sits in the top's flow constraints (commit a45d802), so every stage
-  repairs the links into the copies with it. r31, a rebuild of the top at a45d802 and then
-  d0da59e, reached global route with +31.4 ps guarded after its repair and hold -0.1 ps at
-  FF (the ECO repairs hold to 20 ps); it was stopped before detailed route so as not to run
-  two large jobs beside r30's sign-off, and resumed from the tree stage at d0da59e.
+Commits after r30 answer its three failed own checks; none of them has been through a full
+build yet:
+
+* ``ring_clk``'s first buffer (D13): commit d0da59e puts a root buffer beside a clock pin
+  whose farthest load is over 20 um away (top only). In r31's tree stage it went in with the
+  farthest load 151.7 um away; that stage's slew passes then found 18, 24 and 22 clock nets
+  over 50 ps at SS (r29: 17, 10 and 9), which is still to be read.
+* The ECO's routes beside rule nets (D14): commit 7bbb695 holds a rule net widened by its
+  rule's extra spacing. A scratch ECO route on r30's last checkpoint with ``net6115`` and
+  ``net4975`` unwired left ``net6115`` 0.024 um beside ``clkbuf_trunk_w_repeater1_net``
+  with the previous hold and no pair with the widened one.
+* The checks' one-build test (D15): commit 7bbb695 tests contents recorded by the stamps
+  instead of file dates; it fails on two stale chains in ``tests/cases/same_run_stale.sh``.
+
+Also open: the ECO's repair times a resized cell's nets without wires, so a round's gain on
+a long link can vanish once routed (round 1 above), and a second round catches it; and the
+guard of 40 ps now sits in the top's flow constraints (commit a45d802), so every stage
+repairs the links into the copies with it. r31 rebuilds the top with all of these: at
+a45d802 it reached global route with +31.4 ps guarded after its repair and hold -0.1 ps at
+FF (the ECO repairs hold to 20 ps); it was stopped before detailed route, so as not to run
+beside r30's sign-off, and resumed at d0da59e from the tree stage.
