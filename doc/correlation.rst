@@ -488,9 +488,31 @@ placement, tree and global route against 14.3 ps routed), so its margins are -25
      - +39.8
      - +30.3
      - +9.5
+   * - ``cr_top``, r30 (r29's stages, two-round ECO) on r28's margins
+     - placement
+     - +112.4
+     - 69
+     - +43.4
+     - +51.2
+     - -7.8
+   * - 
+     - clock tree
+     - +20.9
+     - -20
+     - +40.9
+     - +51.2
+     - -10.3
+   * - 
+     - global route
+     - +2.8
+     - -37
+     - +39.8
+     - +51.2
+     - -11.4
 
 The copy meets the target at every stage, with 0.5 ps to spare after global route. The top
-meets it on r29, whose margins were measured on r28 (117.5, 28.3 and 10.9 ps at placement,
+meets it on r29 and on r30, which kept r29's stages up to the ECO and routed +51.2 ps after
+its two ECO rounds (``runs/r30_top_eco_rounds.rst``). r29's margins were measured on r28 (117.5, 28.3 and 10.9 ps at placement,
 tree and global route against 48.1 ps routed after the ECO) and whose placement RC, M4 and
 M6 figures and global-route repair differ from r28's (``runs/r29_top_rebuild.rst``). r28's
 global-route figure comes from its checkpoint routed again in full in a scratch session,
