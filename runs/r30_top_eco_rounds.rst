@@ -138,7 +138,9 @@ included, and ended with status 2 for the five failed own checks:
 * ``cr_top``: SIGNOFF PASS, 29 groups passed (3,714 s): setup +52.6 ps at SS and hold
   +20.1 ps at FF in the top's views, electrical with no slew miss, routing with no marker,
   DRC 0 judged on 320 of 1,600 windows, IR drop 1.88%. Its notes are in
-  ``doc/verification.rst`` (What sign-off leaves open).
+  ``doc/verification.rst`` (What sign-off leaves open). ``signoff run signoff/cr_top.toml
+  --release`` on the same build at b6f81ab: SIGNOFF PASS, 30 passed (6,109 s on 5 jobs,
+  beside the own checks and a CI run).
 
 The own checks: 11 passed and 5 failed.
 
@@ -195,8 +197,8 @@ The own checks: 11 passed and 5 failed.
        global route against 51.2 ps routed after the ECO: -7.8, -10.3 and -11.4 ps, 3 of
        3 within 20 ps
 
-r30's top is therefore signed off by the sign-off command at both levels and passes flat
-timing, and it is not a release: the top's clock slew and rule spacing fail, and the copy's
+r30's top is therefore signed off by the sign-off command at both levels, with ``--release``
+passing at both, and passes flat timing, and it is not a release: the top's clock slew and rule spacing fail, and the copy's
 two checks could not measure.
 
 Open after r30
