@@ -197,9 +197,9 @@ The own checks: 11 passed and 5 failed.
        global route against 51.2 ps routed after the ECO: -7.8, -10.3 and -11.4 ps, 3 of
        3 within 20 ps
 
-r30's top is therefore signed off by the sign-off command at both levels, with ``--release``
-passing at both, and passes flat timing, and it is not a release: the top's clock slew and rule spacing fail, and the copy's
-two checks could not measure.
+r30 is therefore signed off by the sign-off command at both levels, with ``--release``
+passing at both, and passes flat timing. It is not a release: the top's clock slew and rule
+spacing fail, and the copy's two checks could not measure.
 
 Open after r30
 --------------
