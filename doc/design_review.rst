@@ -551,3 +551,31 @@ r30's own checks found three more faults. These rows are what answers each.
      - ``tests/cases/same_run_stale.sh`` (passes a chain built in order and one rewritten
        byte for byte, fails a changed input and a stage not run after its stamp changed);
        not yet on a full build, whose stamps get their records at the next make
+
+r30's second ECO round took seven route attempts to clear its corner-spacing markers. This
+row is what answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D16
+     - Every marker of the ECO's check was M2 or M3 corner spacing between an ECO net and a
+       held net: two line ends on neighbouring tracks, 0.000 to 0.003 um apart along the
+       track, so 0.018 to 0.0183 um apart at the corners against the rule's 0.020 um. The
+       router keeps only the plain spacing (0.018 um) to a held wire, so it met the rule
+       only by chance, and rerouting the held net as well passed the problem on to the
+       next neighbour (``net5300``, then ``net5862``, then ``net4850``).
+     - low
+     - At its first sighting, the held net of a corner-spacing pair is held with the
+       marker's box grown by 0.002 um (the rule's spacing less the plain spacing), and only
+       the ECO net is routed again. The plain spacing to that box keeps the corners apart.
+       A pair that comes back gets the previous rule.
+     - scratch route of r30's second round from its repaired checkpoint, on 10 threads:
+       markers 5, 1 and 0 in three attempts and 449 s of routing (r30: 5, 2, 1, 2, 3, 1 and
+       0 in seven attempts, 904 s); the check reads the real wires, without the boxes

@@ -162,9 +162,10 @@ proc crosses_block {x1 y1 x2 y2} {
 # rule is held widened on each side by what its rule's spacing adds to the
 # layer's, since the router keeps only the layer's spacing to a special
 # net: in r30 two ECO nets ran 0.024 um beside clock_wide nets on M4, whose
-# rule asks 0.048 um.
+# rule asks 0.048 um. A held net also carries the corner keep-outs that the
+# check gave it (corner_keepouts).
 proc hold_wires {nets} {
-    global held_guides held_wire
+    global held_guides held_wire held_keepouts
     foreach net $nets {
         set swire [odb::dbSWire_create $net ROUTED]
         set rule [$net getNonDefaultRule]
@@ -186,6 +187,12 @@ proc hold_wires {nets} {
         }
         foreach patch [wire_patches $net] {
             odb::dbSBox_create $swire {*}$patch NONE
+        }
+        if {[info exists held_keepouts([$net getName])]} {
+            foreach keepout $held_keepouts([$net getName]) {
+                lassign $keepout layer_name x1 y1 x2 y2
+                odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2 NONE
+            }
         }
         set guides {}
         foreach guide [$net getGuides] {
@@ -216,6 +223,28 @@ proc release_wires {nets} {
         }
         unset held_guides([$net getName]) held_wire([$net getName])
     }
+}
+
+# Read the corner keep-outs that the checks so far found, as boxes in
+# database units on each held net. The router keeps a new wire only to the
+# plain spacing of a held one, so a corner-spacing marker (0.020 um on M2
+# and M3, against 0.018 um of spacing) comes back wherever an ECO net ends
+# diagonally beside a held net's end. The marker's box, grown by the
+# difference, is held as part of the held net, and the plain spacing to it
+# then keeps the corners apart. In r30's second round one ECO net after
+# another met a new held neighbour at such a corner (seven attempts).
+proc corner_keepouts {file} {
+    global held_keepouts
+    array unset held_keepouts
+    if {![file exists $file]} return
+    set grow [dbu 0.002]
+    set handle [open $file]
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign $line name layer x1 y1 x2 y2
+        lappend held_keepouts($name) [list $layer [expr {[dbu $x1] - $grow}] [expr {[dbu $y1] - $grow}] \
+            [expr {[dbu $x2] + $grow}] [expr {[dbu $y2] + $grow}]]
+    }
+    close $handle
 }
 
 # The ECO takes four kinds of session: extraction of the routed wires, then
@@ -477,6 +506,7 @@ if {$step eq "extract"} {
     set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
 
     # Hold every routed net, and route those without wires
+    corner_keepouts $reports/${eco_name}_keepouts.txt
     set held {}
     set changed [dict create]
     foreach net [$block getNets] {
@@ -630,14 +660,32 @@ if {$step eq "extract"} {
         close $handle
     }
     set handle [open $seen_file a]
+    set keepout_file $reports/${eco_name}_keepouts.txt
+    set keepout_handle [open $keepout_file a]
     foreach marker $markers {
         lassign $marker type nets where
         set again [expr {[lsearch -exact $seen $nets] >= 0}]
         puts "eco: $type between [join $nets { and }] at $where[expr {$again ? ", found before" : ""}]"
         puts $handle $nets
         lappend seen $nets
+
+        # Give the held net of a corner-spacing pair a keep-out there, the
+        # first time the pair is found, and route only the ECO net again
+        set held_names [lmap name $nets { if {[dict exists $eco_nets $name]} continue; set name }]
+        if {$type ne "Corner Spacing" || $again || [llength $nets] != 2 || [llength $held_names] != 1} continue
+        if {![regexp {^\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$} $where -> \
+            x1 y1 x2 y2 layer]} {
+            error "eco: cannot read the marker's box '$where'"
+        }
+        puts $keepout_handle [list [lindex $held_names 0] $layer $x1 $y1 $x2 $y2]
     }
+    close $keepout_handle
     close $handle
+    set handle [open $keepout_file]
+    set keepouts [split [string trim [read $handle]] \n]
+    close $handle
+    set kept [dict create]
+    foreach keepout $keepouts { dict set kept [lindex $keepout 0] 1 }
     set reroute [dict create]
     if {[llength $markers]} {
         foreach nets [lsort -unique $seen] {
@@ -646,6 +694,7 @@ if {$step eq "extract"} {
                 set net [$block findNet $name]
                 if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
                 if {![dict exists $eco_nets $name] && !$again} {
+                    if {[dict exists $kept $name]} continue
                     if {[$net getNonDefaultRule] ne "NULL"} continue
                     lassign [wire_box $net] x1 y1 x2 y2
                     if {$x2 - $x1 > [dbu 50.0] || $y2 - $y1 > [dbu 50.0]} continue
@@ -656,6 +705,13 @@ if {$step eq "extract"} {
     }
     if {[dict size $reroute] && $attempt < $attempts} {
         dict for {name net} $reroute { odb::dbWire_destroy [$net getWire] }
+
+        # Drop the keep-outs of a held net that is routed again
+        set handle [open $keepout_file w]
+        foreach keepout $keepouts {
+            if {![dict exists $reroute [lindex $keepout 0]]} { puts $handle $keepout }
+        }
+        close $handle
         save_stage ${eco_name}_retry
         puts "eco: [llength $markers] markers, [dict size $reroute] nets to route again in attempt [expr {$attempt + 1}]"
         exit

@@ -9,7 +9,7 @@ set -euo pipefail
 export ECO_ATTEMPTS=12
 name=${ECO_NAME:-5_3_eco}
 rm -f "$LEVEL_DIR/$name.odb" "$LEVEL_DIR/${name}_routed.odb" "$LEVEL_DIR/reports/${name}_route_seconds.txt" \
-    "$LEVEL_DIR/reports/${name}_marker_pairs.txt"
+    "$LEVEL_DIR/reports/${name}_marker_pairs.txt" "$LEVEL_DIR/reports/${name}_keepouts.txt"
 for attempt in $(seq 1 $ECO_ATTEMPTS); do
     echo "eco_route: attempt $attempt"
     rm -f "$LEVEL_DIR/${name}_routed.odb"
