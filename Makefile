@@ -44,7 +44,7 @@ endef
 
 # Technology set-up
 TECH_FILES := $(TECH_DIR)/asap7.tcl $(foreach level,cr_slice cr_top,$(TECH_DIR)/rc_$(level).tcl \
-              $(TECH_DIR)/margins_$(level).tcl)
+              $(TECH_DIR)/margins_$(level).tcl $(TECH_DIR)/stage_margins_$(level).tcl)
 TECH := $(TECH_DIR)/asap7.tcl $(TECH_DIR)/rc_$(LEVEL).tcl $(TECH_DIR)/margins_$(LEVEL).tcl
 TECH_INPUTS := flow/tech/build_tech.py $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl \
                $(PLATFORM)/rcx_patterns.rules

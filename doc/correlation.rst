@@ -45,7 +45,7 @@ report is written to ``correlation.rpt``.
      - checkpoints, ``6_final.spef`` and ``reports/*.metrics``
    * - ``TECH_DIR``
      - ``build/tech``
-     - ``margins_LEVEL.tcl`` (margins) and ``rc_LEVEL.tcl`` (pre-route RC)
+     - ``stage_margins_LEVEL.tcl`` (setup margins) and ``rc_LEVEL.tcl`` (pre-route RC)
    * - ``RC_FILE``
      - ``TECH_DIR/rc_LEVEL.tcl``
      - pre-route RC to try, for example a proposed set of factors
@@ -392,7 +392,7 @@ Stage margins
 
 ``stage_margins.py`` reads ``wns_ps`` of ``3_place.metrics`` and ``setup_ss_ps`` of
 ``4_cts.metrics``, ``5_1_grt.metrics`` and ``6_final.metrics``, and the margins
-``tech_setup_margin`` of ``margins_LEVEL.tcl``. For each stage it prints the WNS, the margin,
+``tech_setup_margin`` of ``stage_margins_LEVEL.tcl``, which no stage of the flow reads, so a new margin rebuilds nothing. For each stage it prints the WNS, the margin,
 their difference and how far that lies from the routed WNS.
 
 A stage's margin is the setup slack that its estimate loses by the routed and extracted

@@ -72,16 +72,16 @@ def main():
     level_dir = os.environ.get("LEVEL_DIR", os.path.join("build", level))
     tech_dir = os.environ.get("TECH_DIR", os.path.join("build", "tech"))
     reports = os.path.join(level_dir, "reports")
-    print(f"stage_margins: {level} from {reports} and {tech_dir}/margins_{level}.tcl")
+    print(f"stage_margins: {level} from {reports} and {tech_dir}/stage_margins_{level}.tcl")
 
     # Read the routed WNS, then each stage's WNS and margin
     try:
         routed = figure(os.path.join(reports, ROUTED[0] + ".metrics"), ROUTED[1])
-        margins = read_margins(os.path.join(tech_dir, f"margins_{level}.tcl"))
+        margins = read_margins(os.path.join(tech_dir, f"stage_margins_{level}.tcl"))
         rows = []
         for stage, name, key in STAGES:
             if stage not in margins:
-                raise InputError(f"{tech_dir}/margins_{level}.tcl: no tech_setup_margin({stage})")
+                raise InputError(f"{tech_dir}/stage_margins_{level}.tcl: no tech_setup_margin({stage})")
             wns = figure(os.path.join(reports, name + ".metrics"), key)
             rows.append((stage, name, wns, margins[stage]))
 

@@ -290,13 +290,19 @@ def main():
         with open(os.path.join(args.out, f"rc_{level}.tcl"), "w") as handle:
             handle.write("\n".join(rc) + "\n")
 
-        # Repair margins of the level
-        margins = [f"# Setup margins, repair targets and hold margins of {level} in ps, written by flow/tech/build_tech.py"]
-        margins += [f"set tech_setup_margin({stage}) {value}" for stage, value in SETUP_MARGIN[level].items()]
+        # Repair targets and hold margins of the level, which the stages read
+        margins = [f"# Repair targets and hold margins of {level} in ps, written by flow/tech/build_tech.py"]
         margins += [f"set tech_setup_target({stage}) {value}" for stage, value in SETUP_TARGET[level].items()]
         margins += [f"set tech_hold_margin({stage}) {value}" for stage, value in HOLD_MARGIN[level].items()]
         with open(os.path.join(args.out, f"margins_{level}.tcl"), "w") as handle:
             handle.write("\n".join(margins) + "\n")
+
+        # Setup margins of the level in a file of their own, which only the
+        # stage-margin check reads, so that a new margin rebuilds nothing
+        stage_margins = [f"# Setup margins of {level} in ps, written by flow/tech/build_tech.py"]
+        stage_margins += [f"set tech_setup_margin({stage}) {value}" for stage, value in SETUP_MARGIN[level].items()]
+        with open(os.path.join(args.out, f"stage_margins_{level}.tcl"), "w") as handle:
+            handle.write("\n".join(stage_margins) + "\n")
     print(f"tech: wrote {args.out}/asap7.tcl, and rc and margins of {', '.join(RC_FACTORS)}")
 
 

@@ -19,7 +19,7 @@ for stage in 3_place 4_cts 5_1_grt 6_final; do
     fi
     cp "$level_dir/reports/$stage.metrics" "$case_dir/reports/"
 done
-cp "$tech_dir/margins_$level.tcl" "$case_dir/tech/" || exit 1
+cp "$tech_dir/stage_margins_$level.tcl" "$case_dir/tech/" || exit 1
 sed -i '/^setup_ss_ps /d' "$case_dir/reports/5_1_grt.metrics"
 echo "stage_margins_bad_key: removed setup_ss_ps from $case_dir/reports/5_1_grt.metrics"
 
