@@ -78,13 +78,14 @@ SPACED_CLOCK_FACTORS = {
 # routed and extracted level, measured on the last rebuild of that level.
 # The copy gained from every stage in r13 (-10.8, 1.5 and 7.8 ps at
 # placement, tree and global route against 14.3 ps routed), so its margins
-# are negative. The top's are r28's: 117.5, 28.3 and 10.9 ps at placement,
-# tree and global route against 48.1 ps routed and extracted after the ECO.
-# Its global-route figure is that of its checkpoint routed again in full,
-# as the flow now does where the incremental route leaves overflow.
+# are negative. The top's are r31's, the first top whose every stage reads
+# the guard on the links into the copies: 79.8, 24.7 and -0.6 ps at
+# placement, tree and global route against 44.3 ps routed and extracted
+# after the ECO. r28's (69, -20 and -37 ps) were measured without the guard
+# and read r31's placement 33.5 ps low.
 SETUP_MARGIN = {
     "cr_slice": {"place": -25, "cts": -15, "grt": -5},
-    "cr_top": {"place": 69, "cts": -20, "grt": -37},
+    "cr_top": {"place": 36, "cts": -20, "grt": -45},
 }
 
 # Setup targets of each stage's repair in ps, set apart from the margins so
