@@ -9,9 +9,12 @@ puts "repair: before, [slack_summary]"
 repair_timing -setup -setup_margin $tech_setup_target(cts) -verbose
 repair_timing -hold -hold_margin $tech_hold_margin(cts) -verbose
 
-# Legalize the new cells and join them to the supply
+# Legalize the new cells and join them to the supply. The top is not
+# mirrored here: on three builds from one byte-equal tree checkpoint the
+# step flipped a different two or three cells near the column each time, so
+# no rebuild repeated the last.
 detailed_placement
-optimize_mirroring
+if {![llength $block_lefs]} { optimize_mirroring }
 check_placement -verbose
 global_connect
 
