@@ -579,3 +579,27 @@ row is what answers it.
      - scratch route of r30's second round from its repaired checkpoint, on 10 threads:
        markers 5, 1 and 0 in three attempts and 449 s of routing (r30: 5, 2, 1, 2, 3, 1 and
        0 in seven attempts, 904 s); the check reads the real wires, without the boxes
+
+The clean builds beside r31 showed that the top's tree repair does not repeat. This row is
+what answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D17
+     - Three builds of the top from one byte-equal tree checkpoint (``4_1_cts.odb``) wrote
+       three different repaired checkpoints: the detailed placer's mirroring step flipped a
+       different two or three cells near the column each time (``hold6977`` and
+       ``hold8887`` in one, ``clkbuf_slew_121``, ``123`` and ``124`` in another). So a
+       rebuild of a released top could not repeat its database, as first seen in r23.
+     - medium
+     - The top's tree repair legalizes without the mirroring step (commit e246e21). The
+       copy keeps it, since its rebuilds have come out byte for byte equal.
+     - two builds of the tree repair from that checkpoint at commit e246e21, one in a clean
+       build folder and one in a scratch folder, each on 10 threads: byte for byte equal
