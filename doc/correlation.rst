@@ -509,10 +509,36 @@ placement, tree and global route against 14.3 ps routed), so its margins are -25
      - +39.8
      - +51.2
      - -11.4
+   * - ``cr_top``, r31 (guard at every stage) on r28's margins
+     - placement
+     - +79.8
+     - 69
+     - +10.8
+     - +44.3
+     - -33.5
+   * - 
+     - clock tree
+     - +24.7
+     - -20
+     - +44.7
+     - +44.3
+     - +0.4
+   * - 
+     - global route
+     - -0.6
+     - -37
+     - +36.4
+     - +44.3
+     - -7.9
 
 The copy meets the target at every stage, with 0.5 ps to spare after global route. The top
 meets it on r29 and on r30, which kept r29's stages up to the ECO and routed +51.2 ps after
-its two ECO rounds (``runs/r30_top_eco_rounds.rst``). r29's margins were measured on r28 (117.5, 28.3 and 10.9 ps at placement,
+its two ECO rounds (``runs/r30_top_eco_rounds.rst``). r31 (``runs/r31_top_rebuild.rst``)
+misses at placement: from r31 on, every stage of the top times the links into the copies
+with the 40 ps guard, which lowers the placement stage's WNS, while the tree and global
+route still work to their repair targets and the ECO to its own, so r28's margins, measured
+without the guard, no longer hold at placement. The margins measured on r31 (36, -20 and
+-45 ps) are now the flow's; they have not yet been tested on a later rebuild. r29's margins were measured on r28 (117.5, 28.3 and 10.9 ps at placement,
 tree and global route against 48.1 ps routed after the ECO) and whose placement RC, M4 and
 M6 figures and global-route repair differ from r28's (``runs/r29_top_rebuild.rst``). r28's
 global-route figure comes from its checkpoint routed again in full in a scratch session,

@@ -481,7 +481,7 @@ timing views. These rows are what answers each; the ECO of commit b6f81ab carrie
      - r29's final database with the guard read -9.7 ps on that link, flat timing -8.7 ps;
        r30: flat timing +10.2 ps at func SS (``eq_valid`` into ``u_slice7``), pass in all
        six runs. From commit a45d802 the guard sits in the top's flow constraints, so every
-       stage repairs with it (r31, not yet routed).
+       stage repairs with it; r31: flat timing +21.2 ps at func SS, pass in all six runs
    * - D11
      - The ECO repaired in one round and timed the nets that it made without wires. r29's
        ECO routed two of them longer than their pins' distance and left ``wire6117/A`` at
@@ -526,7 +526,8 @@ r30's own checks found three more faults. These rows are what answers each.
      - medium
      - The top's tree stage puts a root buffer beside a clock pin whose farthest load is
        over 20 um away (commit d0da59e); ``clk`` has its trunk root there already.
-     - not yet run through sign-off (r31)
+     - r31: ``ring_clk``'s pin net passes (the top's worst clock pin is now another,
+       ``clkbuf_slew_28/A``, listed in ``runs/r31_top_rebuild.rst``)
    * - D14
      - The ECO holds routed nets as plain shapes, so the router keeps only the LEF's
        spacing to a held rule net: two ECO nets ran 0.024 um beside ``clock_wide`` nets on
@@ -537,7 +538,7 @@ r30's own checks found three more faults. These rows are what answers each.
      - a scratch ECO route on r30's last checkpoint with ``net6115`` and ``net4975``
        unwired: the previous hold left ``net6115`` 0.024 um beside
        ``clkbuf_trunk_w_repeater1_net`` on M4, the widened hold left no pair
-       (``scripts/ndr_spacing.py``); not yet in a full ECO
+       (``scripts/ndr_spacing.py``); r31's two-round ECO: ``scripts/ndr_spacing.py`` passes
    * - D15
      - The correlation and stage-margin checks test that their checkpoints come from one
        run by file dates. After the copy's global route ran again with a byte-equal result,
@@ -550,7 +551,8 @@ r30's own checks found three more faults. These rows are what answers each.
        its stamp.
      - ``tests/cases/same_run_stale.sh`` (passes a chain built in order and one rewritten
        byte for byte, fails a changed input and a stage not run after its stamp changed);
-       not yet on a full build, whose stamps get their records at the next make
+       r31: both levels read as one build, and the copy's correlation and stage margins were
+       measured
 
 r30's second ECO round took seven route attempts to clear its corner-spacing markers. This
 row is what answers it.
@@ -578,7 +580,8 @@ row is what answers it.
        A pair that comes back gets the previous rule.
      - scratch route of r30's second round from its repaired checkpoint, on 10 threads:
        markers 5, 1 and 0 in three attempts and 449 s of routing (r30: 5, 2, 1, 2, 3, 1 and
-       0 in seven attempts, 904 s); the check reads the real wires, without the boxes
+       0 in seven attempts, 904 s); the check reads the real wires, without the boxes; r31:
+       28, 5 and 0 markers in round 1 and 6, 1 and 0 in round 2
 
 The clean builds beside r31 showed that the top's tree repair does not repeat. This row is
 what answers it.
@@ -603,3 +606,26 @@ what answers it.
        copy keeps it, since its rebuilds have come out byte for byte equal.
      - two builds of the tree repair from that checkpoint at commit e246e21, one in a clean
        build folder and one in a scratch folder, each on 10 threads: byte for byte equal
+
+r31's own checks found one more fault. This row is what answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D18
+     - ``clkbuf_slew_27`` drives only ``clkbuf_slew_28``, 108 um east of it over a copy.
+       The ECO moved both buffers to the row of the hop's routed crossing, which makes the
+       crossing straight but not the hop shorter. The router found no straight crossing at
+       either new row, and the hop read 87.0 ps, then 144.1 ps after the first move, and
+       129.8 ps at SS in the final database against the 60 ps clock-path limit, at every
+       corner nearly the same. No round times a moved hop again.
+     - medium
+     - Open. A hop this long needs a buffer between its ends, and the round that moves or
+       splits a hop has to be followed by one that times it.
+     - not covered; ``scripts/clock_slew.sh`` fails on r31

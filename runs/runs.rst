@@ -415,14 +415,16 @@ area without SRAMs and taps. The record of each run is beside this file.
    * - r31
      - cr_top
      - a45d802 (guard in the flow constraints) in a fresh clone, the copy's build folder
-       of r29 copied in; stopped after global route, resumed at d0da59e from the tree
-     - global route (first pass); the second pass was running when the session ended
-     - +79.8 at placement, +24.7 after the tree, -16.2 routed and +31.4 repaired at global
-       route (SS, flow, guarded)
+       of r29 copied in; the tree again at d0da59e, the detailed route and ECO at dbc4750
+     - routed clean, ECO in two rounds (4 and 4 attempts), GDS; SIGNOFF PASS at the top
+       (29 groups, setup +84.7 ps, hold +17.6 ps), the copy's report r30's; flat timing pass
+       (+21.2 ps, hold +8.2 ps); own checks fail on the top's clock slew (one pin, 129.8 ps)
+     - +79.8 at placement, +24.7 after the tree, -0.6 at global route, -115.5 routed
+       before the ECO, +44.3 final (SS, flow, guarded)
      - 0
-     - -0.1 (FF, global route)
+     - +16.3 final (FF, flow)
      - 0
-     - not routed
-     - 10,922 at global route
-     - 1,316
+     - 0 (router), 0 judged (deck)
+     - 11,107 final
+     - 1,338
      - 78.1% of the core, copies included

@@ -17,16 +17,16 @@ cr_slice,wire_length_um,174467
 cr_top,bench_cycles,1400
 cr_top,bench_loop_delay_cycles,13
 cr_top,bench_symbols_per_cycle,64
-cr_top,cell_area_um2,1378.87
+cr_top,cell_area_um2,1338.2
 cr_top,core_area_um2,151552
 cr_top,die_area_um2,152172
 cr_top,excepted_endpoints,276
 cr_top,exceptions,8
-cr_top,hold_slack_ns,0.020147
+cr_top,hold_slack_ns,0.017577
 cr_top,max_delays_ns,1
 cr_top,period_ns,1
-cr_top,power_mw,398.007
-cr_top,setup_slack_ns,0.052583
+cr_top,power_mw,397.902
+cr_top,setup_slack_ns,0.08474
 cr_top,synth_cells,4469
 cr_top,timed_endpoints,8920
-cr_top,wire_length_um,283942
+cr_top,wire_length_um,281837
