@@ -626,6 +626,9 @@ r31's own checks found one more fault. This row is what answers it.
        129.8 ps at SS in the final database against the 60 ps clock-path limit, at every
        corner nearly the same. No round times a moved hop again.
      - medium
-     - Open. A hop this long needs a buffer between its ends, and the round that moves or
-       splits a hop has to be followed by one that times it.
+     - Open. A hop over a copy has no room for a buffer between its ends, since both
+       channels lie a copy's width apart. Either the tree lays such far chains along the
+       strips, where a repeater can stand every 60 um, or the ECO moves a slow hop into a
+       strip with a buffer halfway; either way a round that times the hop has to follow the
+       one that changes it.
      - not covered; ``scripts/clock_slew.sh`` fails on r31
