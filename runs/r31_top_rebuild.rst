@@ -83,10 +83,11 @@ in r23, so a clean rebuild of the top can differ from r31 after the tree.
 Sign-off and own checks
 -----------------------
 
-The stages of the top ran by ``make cts gds LEVEL=cr_top``; the sign-off steps of
+``make signoff`` ran the top's stages through global route; it was stopped as the
+detailed route began, and ``make cts gds LEVEL=cr_top`` ran the rest. The sign-off steps of
 ``scripts/signoff.sh`` then ran in the same order, without the copy's sign-off run, whose
 report (SIGNOFF PASS, 28 groups) is r30's on the same copy files and stood in the build
-folder for the top's run to read. From 07:26 to 08:57 UTC:
+folder for the top's run to read. ``--release`` was not run. From 07:20 to 08:55 UTC:
 
 * ``cr_top``: SIGNOFF PASS, 29 groups passed (3,596 s): setup +84.7 ps at SS (func; TT
   +208.0, FF +272.8 ps), hold +17.6 ps at FF (SS +46.2 ps), electrical
