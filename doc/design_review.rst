@@ -626,9 +626,11 @@ r31's own checks found one more fault. This row is what answers it.
        129.8 ps at SS in the final database against the 60 ps clock-path limit, at every
        corner nearly the same. No round times a moved hop again.
      - medium
-     - Open. A hop over a copy has no room for a buffer between its ends, since both
-       channels lie a copy's width apart. Either the tree lays such far chains along the
-       strips, where a repeater can stand every 60 um, or the ECO moves a slow hop into a
-       strip with a buffer halfway; either way a round that times the hop has to follow the
-       one that changes it.
-     - not covered; ``scripts/clock_slew.sh`` fails on r31
+     - Where the halfway point of a slow hop's row lies off the copies, as in a strip, the
+       ECO puts a buffer there (``split_clock_hop`` in ``flow/eco.tcl``), after a move or on
+       a hop that already runs on its row. A hop that stays over a copy has no room for
+       one, and no round times a hop after the last round moved it; that part stays open.
+     - a scratch third round on r31's last checkpoint at 5 threads: one buffer at (415.5,
+       5.5) um, ``clkbuf_slew_28/A`` 33.0 ps and the new buffer's input 35.1 ps at SS on
+       the round's extraction (129.8 ps before), setup and hold unchanged; not yet in a full
+       build

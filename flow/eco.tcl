@@ -154,6 +154,31 @@ proc crosses_block {x1 y1 x2 y2} {
     return 0
 }
 
+# Put a buffer halfway along a slow clock hop on its row, where that point
+# lies off the copies, as in a strip. The new net keeps the hop's rule.
+proc split_clock_hop {net load driver_x load_x row_y} {
+    global clock_splits
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set x [expr {($driver_x + $load_x) / 2}]
+    set half_width [expr {[$master getWidth] / 2}]
+    if {[crosses_block [expr {$x - $half_width}] [expr {$row_y - [$master getHeight]}] \
+        [expr {$x + $half_width}] [expr {$row_y + [$master getHeight]}]]} {
+        return 0
+    }
+    set name eco_clock_[incr clock_splits]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$load getName]] -buffer_name $name \
+        -net_name ${name}_net -location [list [um $x] [um $row_y]]
+    set new_net [$load getNet]
+    $new_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $new_net setNonDefaultRule [$net getNonDefaultRule] }
+    foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} { set name [[$iterm getInst] getName] }
+    }
+    puts [format "eco: %s halfway along %s at (%.2f, %.2f) um" $name [$net getName] [um $x] [um $row_y]]
+    return 1
+}
+set clock_splits 0
+
 # Hand the router every unchanged net as special wiring, so that it keeps
 # those wires and routes only the changed nets. A plain detailed_route on
 # the routed top starts over on every net. The held nets' own wires are
@@ -374,7 +399,9 @@ if {$step eq "extract"} {
         lassign [$driver getAvgXY] found driver_x driver_y
         lassign [$load getAvgXY] found load_x load_y
         if {!$longest || max(abs($row_y - $driver_y), abs($row_y - $load_y)) < [dbu 2.0]} {
-            puts "eco: $hop left as it is: its crossing runs on its buffers' row"
+            if {![split_clock_hop $net $load $driver_x $load_x $driver_y]} {
+                puts "eco: $hop left as it is: its crossing runs on its buffers' row"
+            }
             continue
         }
         set moves {}
@@ -398,6 +425,7 @@ if {$step eq "extract"} {
         }
         puts [format "eco: %s, its buffers moved from %.2f and %.2f um to the crossing's row at %.2f um" $hop \
             [um $driver_y] [um $load_y] [um $row_y]]
+        split_clock_hop $net $load $driver_x $load_x $row_y
     }
     puts "eco: repaired, [eco_figures]"
 

@@ -165,7 +165,10 @@ their test.
 Open after r31
 --------------
 
-* The top's clock slew at ``clkbuf_slew_28/A`` (above).
+* The top's clock slew at ``clkbuf_slew_28/A`` (above). After r31 the ECO puts a buffer
+  halfway along such a hop where that point lies off the copies (review D18); a scratch third
+  ECO round on r31's last checkpoint put one at (415.5, 5.5) um in the south strip and read
+  33.0 ps at ``clkbuf_slew_28/A`` on its extraction.
 * Correlation at both levels and the ECO rule at the top (listed in ``signoff/pending``).
 * The top's stage margins on a rebuild that they were not measured on.
 * The copy's sign-off report in r31 is r30's; a ``make signoff`` of one commit from an empty
