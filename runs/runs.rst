@@ -428,3 +428,18 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 11,107 final
      - 1,338
      - 78.1% of the core, copies included
+   * - r32
+     - both
+     - e246e21 in a fresh clone with an empty build folder (the copy at e39ee78; e246e21
+       changed only the top's path through the tree repair)
+     - copy byte for byte r15's; the top through global route, stopped by the detailed
+       route's gate (global route more than 10 ps short)
+     - +22.4 after the tree, +5.9 routed and -19.7 repaired at global route (SS, flow,
+       guarded), on ``eq_valid`` into ``u_slice0``
+     - 0
+     - +11.3 (FF, global route)
+     - 0
+     - not routed
+     - 10,931 at global route
+     - not read
+     - not read
