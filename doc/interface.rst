@@ -272,14 +272,17 @@ ring_clk domain, and the clk domain uses copies of them. The ring side flips an 
 one ring cycle after every committed write and in its first cycle out of reset. The clk side
 synchronizes the toggle and, when it changes, loads its copies from the held ring registers.
 A write of 1 to ``SLIP_CLEAR`` sets a clear request that is held with the next update, so the
-clk side clears the count once, and a reset of either domain alone never clears it. The clk
-copies reset to the ring registers' reset values.
+clk side clears the count once, and no reset repeats the clear. A reset of the clk domain
+sets the count to 0. A clear whose update arrives while the clk domain is in reset adds
+nothing to that reset. The clk copies reset to the ring registers' reset values.
 
 Status crosses the other way by a four-phase request and acknowledge. The ring side requests
 a snapshot, the clk side captures f, the slip count and a reload flag, and acknowledges, and
-the ring side takes the snapshot and starts again. ``FREQ`` and ``SLIP_COUNT`` read the last
-snapshot, which is at most about 100 ns old. The reload flag is set by a reset of the clk
-domain and cleared when the clk side next loads its copies. When the ring side sees it set in
+the ring side takes the snapshot and starts again. The captured values stay unchanged from
+capture until the ring side takes them or drops its request, also while the clk domain is in
+reset. ``FREQ`` and ``SLIP_COUNT`` read the last snapshot, which is at most 9 ring_clk
+cycles old at the ring edge that samples byte 2 of the read. The reload flag is set by a
+reset of the clk domain and cleared when the clk side next loads its copies. When the ring side sees it set in
 a snapshot, it flips the update toggle, so the clk copies are reloaded after a reset of the
 clk domain alone.
 

@@ -35,6 +35,7 @@ LOOP_HOLD_CYCLES = 256
 RESET_DELAY = 4
 FREQ_MIN = -(1 << 13)
 FREQ_MAX = (1 << 13) - 1
+FRACTION_W = 15
 SLIP_COUNT_MAX = 0xFFFF
 
 
@@ -174,8 +175,17 @@ def measured_frequency(fsum, width=PHASE_W):
     return fsum >> (width - 10)
 
 
-def loop_filter(freq, measured, gain):
-    return sat_freq(freq + ((measured - freq) >> gain))
+def loop_start(freq):
+    return (freq << FRACTION_W) + (1 << (FRACTION_W - 1))
+
+
+def loop_filter(accumulator, measured, gain):
+    step = (loop_start(measured) - accumulator) >> gain
+    return clamp(accumulator + step, FREQ_MIN << FRACTION_W, ((FREQ_MAX + 1) << FRACTION_W) - 1)
+
+
+def loop_frequency(accumulator):
+    return accumulator >> FRACTION_W
 
 
 def nco_advance(psi, freq, valid):
@@ -260,6 +270,7 @@ class Word:
     theta: list = None
     phase: list = None
     center: int = 0
+    west: int = 0
     est_fsum: list = None
     block_sum: list = None
     rotated: list = None
@@ -304,6 +315,9 @@ class CarrierRecovery:
         self.psi = 0
         self.nco_freq = 0
         self.freq = 0
+        self.accumulator = loop_start(0)
+        self.wrap_theta = 0
+        self.word_seen = False
         self.hold_count = 0
         self.held_before = True
         self.carried = (0, 0)
@@ -338,9 +352,7 @@ class CarrierRecovery:
 
     def stage_sums(self, word, center):
         tab = self.tables
-        before = self.word(word.line - 1)
-        west = before.theta[-1] if before.theta else 0
-        thetas = [west] + word.theta
+        thetas = [word.west] + word.theta
         word.center = center
         deltas = [fourth_power_difference(thetas[lane + 1], thetas[lane], center, self.width)
                   for lane in range(WORD_LANES)]
@@ -425,15 +437,21 @@ class CarrierRecovery:
         reset = self.in_reset(t)
         config = self.config
 
-        # update f from the word at stage 9 and the one before it
+        # update f from the valid word at stage 9, unless it is the first since reset
         held = self.hold_count < LOOP_HOLD_CYCLES or not config.enable
         loop_word = self.word(t - 9)
         if held:
-            freq = config.initial_frequency
-        elif loop_word.valid and self.word(t - 10).valid:
-            freq = loop_filter(self.freq, loop_word.measured, config.gain_shift)
+            accumulator = loop_start(config.initial_frequency)
+        elif loop_word.valid and self.word_seen:
+            accumulator = loop_filter(self.accumulator, loop_word.measured, config.gain_shift)
         else:
-            freq = self.freq
+            accumulator = self.accumulator
+        freq = loop_frequency(accumulator)
+        word_seen = self.word_seen or loop_word.valid
+
+        # wrap register: lane 63's angle of the last valid word at stage 4
+        wrap_word = self.word(t - 5)
+        wrap_theta = wrap_word.theta[-1] if wrap_word.valid and wrap_word.theta else self.wrap_theta
 
         # advance the NCO after a valid word took its phase
         psi = nco_advance(self.psi, self.nco_freq, self.word(t - 2).valid)
@@ -464,16 +482,21 @@ class CarrierRecovery:
 
         # clear every register with reset and every valid in flight
         if reset:
-            psi = nco_freq = freq = hold_count = fexp_freq = slip_count = 0
+            psi = nco_freq = freq = hold_count = fexp_freq = slip_count = wrap_theta = 0
+            word_seen = False
+            accumulator = loop_start(0)
             self.carried = (0, 0)
             for line, word in self.words.items():
                 if line >= t - LATENCY:
                     word.valid = False
                     word.window_valid = [False] * COPIES
             outputs = Outputs(dm_symbols=[(0, 0)] * WORD_LANES)
+        if t - 4 in self.words:
+            self.words[t - 4].west = wrap_theta
         self.stage_input(t - 1, eq_valid and not reset, symbols, psi, nco_freq)
 
         self.psi, self.nco_freq, self.freq, self.hold_count = psi, nco_freq, freq, hold_count
+        self.accumulator, self.wrap_theta, self.word_seen = accumulator, wrap_theta, word_seen
         self.slip_count = slip_count
         self.nco_freq_at[t] = nco_freq
         # fexp_freq and fexp_valid show the update of f at the edge before, and whether it ran

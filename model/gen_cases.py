@@ -446,7 +446,7 @@ def reset_mid():
 
 
 def slip():
-    case = Case("slip", 8)
+    case = Case("slip", 9)
     source = Source(case.rng, noise=1.0)
     case.start(source)
     case.traffic(source, 300 - len(case))

@@ -9,7 +9,7 @@ module cr_freq_loop
   input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic [COPIES-1:0][FSUM_W-1:0] partial_sum,
-  input  logic [9:6]                    stage_valid,
+  input  logic [8:6]                    stage_valid,
   input  logic                          enable,
   input  logic [3:0]                    gain,
   input  logic [NCO_W-1:0]              init_frequency,
@@ -18,6 +18,9 @@ module cr_freq_loop
 );
 
   localparam int MEASURED_W = NCO_W - 1;
+  localparam int FRACTION_W = 15;
+  localparam int ACCUMULATOR_W = FREQUENCY_W + FRACTION_W;
+  localparam int ERROR_W = ACCUMULATOR_W + 2;
   localparam int HOLD_W = 9;
 
   logic                                partial_clk;
@@ -29,15 +32,18 @@ module cr_freq_loop
   logic [TOTAL_FSUM_W-1:0]             total_next;
   logic [TOTAL_FSUM_W-1:0]             total_sum;
   logic [MEASURED_W-1:0]               measured;
-  logic [NCO_W-1:0]                    frequency_extended;
-  logic signed [NCO_W-1:0]             error;
-  logic signed [NCO_W-1:0]             correction;
-  logic [NCO_W-1:0]                    updated;
-  logic [FREQUENCY_W-1:0]              updated_clamped;
+  logic [ERROR_W-1:0]                  target;
+  logic [ERROR_W-1:0]                  accumulator_extended;
+  logic signed [ERROR_W-1:0]           error;
+  logic signed [ERROR_W-1:0]           correction;
+  logic [ERROR_W-1:0]                  updated;
+  logic [ACCUMULATOR_W-1:0]            updated_clamped;
   logic [FREQUENCY_W-1:0]              init_clamped;
+  logic [ACCUMULATOR_W-1:0]            accumulator;
   logic [HOLD_W-1:0]                   hold_count;
   logic                                hold_done;
   logic                                held;
+  logic                                word_seen;
 
   // Gate the sum registers by the valid of their word
   cr_clock_gate u_partial_gate (
@@ -108,20 +114,23 @@ module cr_freq_loop
     assign measured = total_sum;
   end
 
-  // Step toward the measured frequency
-  assign frequency_extended = NCO_W'($signed(frequency));
+  // Step the accumulator toward the measured frequency. It keeps 15 bits
+  // below f, so a step smaller than one unit of f is not lost, and it is
+  // offset by half a unit so that f, its integer part, is rounded to nearest.
+  assign target = {{(ERROR_W - MEASURED_W - FRACTION_W){measured[MEASURED_W-1]}}, measured, 1'b1, (FRACTION_W - 1)'(0)};
+  assign accumulator_extended = ERROR_W'($signed(accumulator));
 
-  cr_adder #(.WIDTH(NCO_W)) u_error_adder (
-    .a(NCO_W'($signed(measured))),
-    .b(~frequency_extended),
+  cr_adder #(.WIDTH(ERROR_W)) u_error_adder (
+    .a(target),
+    .b(~accumulator_extended),
     .carry_in(1'b1),
     .sum(error)
   );
 
   assign correction = error >>> gain;
 
-  cr_adder #(.WIDTH(NCO_W)) u_update_adder (
-    .a(frequency_extended),
+  cr_adder #(.WIDTH(ERROR_W)) u_update_adder (
+    .a(accumulator_extended),
     .b(correction),
     .carry_in(1'b0),
     .sum(updated)
@@ -129,12 +138,12 @@ module cr_freq_loop
 
   // Clamp to the pull-in range by the bits above it
   always_comb begin
-    if (updated[NCO_W-1:FREQUENCY_W-1] == '0 || updated[NCO_W-1:FREQUENCY_W-1] == '1) begin
-      updated_clamped = updated[FREQUENCY_W-1:0];
-    end else if (updated[NCO_W-1]) begin
-      updated_clamped = FREQUENCY_W'(FREQ_MIN);
+    if (updated[ERROR_W-1:ACCUMULATOR_W-1] == '0 || updated[ERROR_W-1:ACCUMULATOR_W-1] == '1) begin
+      updated_clamped = updated[ACCUMULATOR_W-1:0];
+    end else if (updated[ERROR_W-1]) begin
+      updated_clamped = {FREQUENCY_W'(FREQ_MIN), FRACTION_W'(0)};
     end else begin
-      updated_clamped = FREQUENCY_W'(FREQ_MAX);
+      updated_clamped = {FREQUENCY_W'(FREQ_MAX), {FRACTION_W{1'b1}}};
     end
     if (init_frequency[NCO_W-1:FREQUENCY_W-1] == '0 || init_frequency[NCO_W-1:FREQUENCY_W-1] == '1) begin
       init_clamped = init_frequency[FREQUENCY_W-1:0];
@@ -167,15 +176,27 @@ module cr_freq_loop
     end
   end
 
-  // Update the estimate when this word and the one before are valid
+  // Skip the first valid word after reset, whose lane 0 difference has no
+  // symbol before it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frequency <= '0;
-    end else if (held) begin
-      frequency <= init_clamped;
-    end else if (stage_valid[8] && stage_valid[9]) begin
-      frequency <= updated_clamped;
+      word_seen <= 1'b0;
+    end else if (stage_valid[8]) begin
+      word_seen <= 1'b1;
     end
   end
+
+  // Update the estimate on each later valid word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulator <= {FREQUENCY_W'(0), 1'b1, (FRACTION_W - 1)'(0)};
+    end else if (held) begin
+      accumulator <= {init_clamped, 1'b1, (FRACTION_W - 1)'(0)};
+    end else if (stage_valid[8] && word_seen) begin
+      accumulator <= updated_clamped;
+    end
+  end
+
+  assign frequency = accumulator[ACCUMULATOR_W-1:FRACTION_W];
 
 endmodule

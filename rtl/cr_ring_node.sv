@@ -126,7 +126,7 @@ module cr_ring_node
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!byte_valid) begin
+    if (!rst_n || !byte_valid) begin
       ring_out_data <= '0;
     end else if (byte_index == 3'd0) begin
       ring_out_data <= byte_data - 1'b1;

@@ -132,10 +132,12 @@ module cr_slice
   );
 
   // Block derotation and slicing, stages 17 to 21
+  // Drop the stage-20 word while in reset, since the valid pipeline and the
+  // top's dm_valid clear on the same edge as the output register loads.
   cr_block_derotator u_block_derotator (
     .clk         (clk),
     .scan_en     (scan_en),
-    .stage_valid (valid[20:16]),
+    .stage_valid ({valid[20] & reset_n, valid[19:16]}),
     .block_phase (cor_block_phase),
     .buffered_i  (buffered_i),
     .buffered_q  (buffered_q),

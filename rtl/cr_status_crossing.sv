@@ -46,9 +46,11 @@ module cr_status_crossing
     end
   end
 
+  // Keep the gate closed in reset, which clears the acknowledge while the ring
+  // side may still be taking the captured values
   cr_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(request_synchronized && !acknowledge),
+    .enable(request_synchronized && !acknowledge && rst_n),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
   );

@@ -119,15 +119,25 @@ module cr_top
   assign dm_valid = word_valid[LATENCY];
   assign dm_slip = slip_delayed[LATENCY];
 
-  // Close the row with the wrap register from copy 7 to copy 0. It has no
-  // reset, like the copies' link registers, and is flushed while rst_n is low.
+  // Close the row with the wrap registers from copy 7 to copy 0. The block
+  // sum registers have no reset, like the copies' link registers, and are
+  // flushed while rst_n is low.
   always_ff @(posedge clk) begin
-    wrap_theta <= east_theta[COPIES-1];
     wrap_s1_x <= east_s1_x[COPIES-1];
     wrap_s1_y <= east_s1_y[COPIES-1];
     wrap_valid <= east_valid[COPIES-1];
     wrap_s2_x <= east_s2_x[COPIES-1];
     wrap_s2_y <= east_s2_y[COPIES-1];
+  end
+
+  // Keep lane 63's angle of the last valid word, so that the lane 0
+  // difference of the word after a bubble spans one symbol
+  always_ff @(posedge clk) begin
+    if (!top_reset_n) begin
+      wrap_theta <= '0;
+    end else if (word_valid[4]) begin
+      wrap_theta <= east_theta[COPIES-1];
+    end
   end
 
   assign west_theta = {east_theta[COPIES-2:0], wrap_theta};
@@ -384,7 +394,7 @@ module cr_top
     .rst_n(top_reset_n),
     .scan_en(scan_en),
     .partial_sum(est_fsum),
-    .stage_valid(word_valid[9:6]),
+    .stage_valid(word_valid[8:6]),
     .enable(enable),
     .gain(gain),
     .init_frequency(init_frequency),
