@@ -107,7 +107,15 @@ while {($setup < $tech_setup_target(grt) || $hold < $tech_hold_margin(grt)) && $
     set overflow [route_overflow -end_incremental -verbose -congestion_report_file $congestion]
     estimate_parasitics -global_routing
     puts "grt: repaired in round $rounds, overflow $overflow, [slack_summary]"
-    if {$overflow == 0} break
+
+    # Repair once more where the incremental route's end lost the target. In
+    # r32 the top's repair reached +24.5 ps inside the incremental route, and
+    # the nets that its end laid again read -19.7 ps on the eq_valid link.
+    if {$overflow == 0} {
+        set setup [corner_slack SS max]
+        set hold [expr {min([corner_slack SS min], [corner_slack FF min])}]
+        continue
+    }
 
     set overflow [route_overflow -congestion_iterations 50 -congestion_report_file $congestion \
         -allow_congestion -verbose {*}$grt_options]
