@@ -280,7 +280,9 @@ Status crosses the other way by a four-phase request and acknowledge. The ring s
 a snapshot, the clk side captures f, the slip count and a reload flag, and acknowledges, and
 the ring side takes the snapshot and starts again. The captured values stay unchanged from
 capture until the ring side takes them or drops its request, also while the clk domain is in
-reset. ``FREQ`` and ``SLIP_COUNT`` read the last snapshot, which is at most 9 ring_clk
+reset. After its reset the clk side answers a request only once it has seen the request low,
+and the ring side takes a snapshot only once its request has been high for three ring edges,
+so every take follows the acknowledge of its own capture. ``FREQ`` and ``SLIP_COUNT`` read the last snapshot, which is at most 9 ring_clk
 cycles old at the ring edge that samples byte 2 of the read. The reload flag is set by a
 reset of the clk domain and cleared when the clk side next loads its copies. When the ring side sees it set in
 a snapshot, it flips the update toggle, so the clk copies are reloaded after a reset of the

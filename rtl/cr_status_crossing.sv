@@ -19,8 +19,10 @@ module cr_status_crossing
 );
 
   logic                   request;
+  logic [1:0]             request_age;
   logic                   request_synchronized;
   logic                   acknowledge;
+  logic                   armed;
   logic                   acknowledge_synchronized;
   logic                   clk_running;
   logic                   capture_clk;
@@ -38,19 +40,28 @@ module cr_status_crossing
     .data_out(request_synchronized)
   );
 
+  // Answer no request until one has been seen low since reset. A request
+  // from before the reset may still be taken on the old acknowledge, so the
+  // captured values must not change before the ring side drops it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!request_synchronized) begin
+      armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_synchronized;
+      acknowledge <= request_synchronized && armed;
     end
   end
 
-  // Keep the gate closed in reset, which clears the acknowledge while the ring
-  // side may still be taking the captured values
   cr_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(request_synchronized && !acknowledge && rst_n),
+    .enable(request_synchronized && !acknowledge && armed && rst_n),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
   );
@@ -74,8 +85,14 @@ module cr_status_crossing
     .data_out(clk_running)
   );
 
-  // Request, take the snapshot and start again
-  assign take = request && acknowledge_synchronized;
+  // Request, take the snapshot and start again. Take only once the request
+  // has been high for three edges, so that the synchronized acknowledge was
+  // sampled after the request rose and is not the previous transfer's.
+  assign take = request && request_age == 2'b11 && acknowledge_synchronized;
+
+  always_ff @(posedge ring_clk) begin
+    request_age <= {request_age[0], request};
+  end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n || !clk_running) begin
