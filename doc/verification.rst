@@ -18,32 +18,53 @@ committed case equals what the generator writes. The model also keeps the count 
 with ``dm_slip`` that ``SLIP_COUNT`` reads, saturating at 0xFFFF and cleared by a reset of
 the clk domain.
 
-``model/gen_cases.py`` writes the case files in ``tests/cases``. Besides one line per cycle, a
-case file may hold two kinds of directive. ``repeat K N`` plays the K lines before it N more
-times, and the generator writes it only where those lines repeat exactly, inputs and expected
+``model/gen_cases.py`` writes the case files in ``tests/cases``. Each cycle line carries a
+check field. With 1 every output must equal the line. With 2 the line lies in the entry into
+a reset, whose timing the specification leaves open, and each output group (``dm_valid``,
+``dm_slip`` and ``dm_data``, then ``fexp_valid`` and ``fexp_freq``) must equal the line or
+show the reset values. The generator writes such a line with what the model gives when that
+reset pulse is left out, so it holds the word still in the pipeline. Lines a + 5 to a + 12 of
+a reset pulse starting at line a are marked 2. With 0 (before the first accepted word, and in
+the configuration reload of a case with a ``.cfg`` file) the line is not compared. Besides
+one line per cycle, a case file may hold two kinds of directive. ``repeat K N`` plays the K
+lines before it N more times, and the generator writes it only where those lines repeat exactly, inputs and expected
 outputs alike. ``read AA VVVVVVVV`` makes the testbench read register AA over the ring
 beside the following lines and expect VVVVVVVV. The generator places reads of ``FREQ`` and
 ``SLIP_COUNT`` only where both hold still for 200 lines before and after, so the age of the
 status snapshot does not matter. ``python3 -m pytest -q model/test_model.py``, which
 regenerates every case of the generator and compares it with the committed file, gave ``31
-passed in 41.56s``.
+passed in 28.02s``.
 
 Testbench runs
 --------------
 
 Every run checks every output in every cycle against the case file that the model wrote, or,
-in the ring and reset runs, against the testbench's own predictor. You run the twelve runs of
-each level through sign-off's bench group, with ``OUT`` a scratch folder of your own::
+in the ring and reset runs, against the testbench's own predictor. Two rules of the interface
+description are checked on their own in every cycle of every run, reset entries included:
+``dm_data`` is zero and ``dm_slip`` low whenever ``dm_valid`` is low, and ``ring_out_data``
+is zero whenever ``ring_out_valid`` is low.
+
+The predictor enters reset 4 edges after the first low sample of ``rst_n``, as the model
+does. From that sample on, for 11 edges, each output group may instead show the reset values.
+From the predictor's reset on it may also show what the pipeline would still show without the
+reset, the word in the first 6 edges and ``fexp_freq`` in the first 2. Nothing else is
+accepted, so ``dm_valid`` low with non-zero data fails there too. The ring checker accepts
+``ring_out_valid`` low with ``ring_out_data`` zero in the three ring edges after a ring reset
+is first sampled.
+
+You run the twelve runs of each level through sign-off's bench group, with ``OUT`` a scratch
+folder of your own::
 
     signoff run signoff/cr_top.toml --only lock,design,bench -j 2 --out OUT/top_bench
     signoff run signoff/cr_slice.toml --only lock,design,bench -j 2 --out OUT/slice_bench
 
-Both passed (``PASS  bench        16 of 16 items passed, 110 s`` for the top, ``15 of 15`` for
-the copy, which is tested as each of the eight copies inside the top). In the top's run the
-twelve runs took 31.8 s of Verilator time together, against the 40 s that sign-off allows.
-``resets`` took 12.0 s, ``resets +seed=2`` 8.7 s, ``slip`` 7.1 s and ``ring`` 2.2 s, and the
-other eight runs less than 0.7 s each. The rst_n sweep across a configuration transfer added
-6.2 s to ``resets``.
+With the current testbench and RTL the top's group passed (``PASS  bench        16 of 16
+items passed, 107 s``, run with ``-j 4``). The twelve runs took 31.8 s of Verilator time
+together, against the 40 s that sign-off allows. ``resets`` took 12.3 s, ``resets +seed=2``
+8.8 s, ``slip`` 6.3 s, ``ring`` 2.0 s and ``offsets`` 1.3 s, and the other seven runs less
+than 0.4 s each. The copy's group, which plays the same runs with the copy tested as each of
+the eight copies inside the top, passed 15 of 15 before the latest changes and was not run
+again.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +84,9 @@ other eight runs less than 0.7 s each. The rst_n sweep across a configuration tr
        symbol (case ``offsets``); offsets of 0.13 and -0.13 turn per symbol, beyond the
        pull-in range, which hold f on the loop filter's clamps at +8191 and -8192 while
        ``FREQ`` is read (``freq_clamp``); GAIN 1 from INIT_FREQ 0x1800 at 0.11 turn per
-       symbol (``fast_loop``)
+       symbol (``fast_loop``); GAIN 8 at 0.03 turn per symbol from INIT_FREQ 0 and 0x0F00,
+       where f must pull in from below and from above to within 2 units of 1966
+       (``pull_in_below``, ``pull_in_above``)
      - R2, S1
    * - ``freq_step``
      - a frequency step; the testbench measures the loop delay (13 cycles) from the outputs
@@ -72,7 +95,9 @@ other eight runs less than 0.7 s each. The rst_n sweep across a configuration tr
      - a phase step inside each block position in turn
      - R3, A1
    * - ``bubbles``
-     - bubbles of 1 and 20 cycles at f = 0x0100 and 0x0200, and a bubble after a slip in block 7
+     - bubbles of 1 and 20 cycles at f = 0x0100 and 0x0200, and a bubble after a slip in block 7;
+       a valid word on every other line at 0.01 turn per symbol, where the loop runs from the
+       isolated words and f must settle within 2 units of 655 (``every_other``)
      - R6, R8, S4
    * - ``reset_mid``
      - ``rst_n`` pulses of 16 cycles in mid-traffic, a word in the first accepted cycle
@@ -86,17 +111,50 @@ other eight runs less than 0.7 s each. The rst_n sweep across a configuration tr
      - full-scale symbols turned by 1/8 turn, where the ninth bit matters
      - S2
    * - ``ring``
-     - reads and writes to two nodes in a row, passing and short frames, a ring reset in
-       mid-frame
+     - reads and writes to two nodes in a row, passing and short frames, a ring reset of 4
+       ring cycles in mid-frame, in a frame to this node and in one that passes it
      - R5, S3
    * - ``resets``, ``resets +seed=2``
      - every reset case of the table below that is not played by ``reset_mid`` or ``ring``
      - R7, R9, S3, S4
 
+Each of the five design changes after commit fb03420 has a test that fails on the RTL of
+that commit and passes on the current RTL. The bench runs were made with the testbench built
+by Verilator from each RTL, the status crossing with ``scripts/status_crossing.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - change
+     - test
+     - RTL of fb03420
+     - current RTL
+   * - ``dm_data`` zero from the reset edge on
+     - ``+test=resets`` and ``+test=resets +seed=2``, rst_n with a word in every cycle
+     - ``cycle 1078 with dm_valid low dm_data lane 0 expected (0, 0) got (-64, 64)``
+     - ``BENCH PASS``
+   * - ``ring_out_data`` reset with ``ring_out_valid``
+     - ``+test=ring``, ring reset in a passing frame
+     - ``ring cycle 1628: ring_out valid 0 data c3, expected valid 0 data 00``
+     - ``BENCH PASS``
+   * - loop filter with fraction bits
+     - ``+test=offsets +case=tests/cases/pull_in_below``, and ``pull_in_above``
+     - ``line 301 fexp_freq expected 0008 got 0007`` (``0ef9`` and ``0ef8`` above)
+     - ``BENCH PASS``
+   * - f updated by isolated valid words
+     - ``+test=bubbles +case=tests/cases/every_other``
+     - ``line 278 fexp_freq expected 0029 got 0000``
+     - ``BENCH PASS``
+   * - status capture held from capture to take
+     - ``scripts/status_crossing.sh``
+     - ``status_crossing: FAIL, 1226 failures``
+     - ``status_crossing: PASS``
+
 The loop filter's clamp and the saturation of ``SLIP_COUNT`` are played by ``freq_clamp``
 and ``slip_count``, which the testbench adds to the ``offsets`` and ``slip`` runs, so the
-bench group above runs them. Both pass against the model in the top's run above (``tests/cases/freq_clamp: 2040 lines
-played, 0 mismatches`` and ``tests/cases/slip_count: 67291 lines played, 0 mismatches``). In
+bench group above runs them. Both pass against the model in the top's run above
+(``tests/cases/freq_clamp: 2040 lines played, 0 mismatches`` and ``tests/cases/slip_count: 67291 lines played, 0 mismatches``). In
 ``freq_clamp`` the DUT's ``FREQ`` reads back as 0x00001FFF and 0xFFFFE000 at the two clamps, and in
 ``slip_count`` ``SLIP_COUNT`` reads back as 0x0000FDE8 (65,000) and then 0x0000FFFF.
 
@@ -150,6 +208,9 @@ output in every cycle, and read the registers back after each group of cases.
      - run
    * - ``rst_n`` alone for 16 cycles in mid-traffic, a word in the first accepted cycle
      - ``reset_mid`` (against the model), ``resets``
+   * - ``rst_n`` alone for 16 cycles with a valid word in every cycle, driven at 0.15, 0.4,
+       0.65 and 0.9 of the clk period, the words sampled while it is low carrying random data
+     - ``resets``
    * - ``rst_n`` alone after an odd and an even number of configuration writes
      - ``resets``
    * - ``rst_n`` a second time, 0 to 63 cycles after the first ends, with ENABLE 0 and
@@ -158,15 +219,17 @@ output in every cycle, and read the registers back after each group of cases.
    * - ``rst_n`` held while the ring reads ``FREQ`` and ``SLIP_COUNT`` and writes ``SLIP_THR``
      - ``resets``
    * - ``rst_n`` starting 0 to 47 clk cycles after the last byte of a ``SLIP_THR`` write,
-       alternately 0 and 0x400, then two class changes after a bubble and a read of
-       ``SLIP_THR``
+       alternately 0 and 0x400, then two class changes after a bubble with ENABLE 0 and a read
+       of ``SLIP_THR``
      - ``resets``
    * - ``ring_rst_n`` alone for 4 cycles in mid-traffic, a read whose first byte meets the
        first ring edge out of reset and a read one idle cycle later
      - ``ring``, ``resets``
-   * - ``ring_rst_n`` in mid-frame, and a frame cut by the end of a ring reset
+   * - ``ring_rst_n`` in mid-frame, in a frame to this node and in one to the next node, and a
+       frame cut by the end of a ring reset
      - ``ring``
-   * - ``ring_rst_n`` 0 to 9 ring cycles into a configuration write
+   * - ``ring_rst_n`` 0 to 9 ring cycles into a configuration write, with the loop running at
+       f = -8192
      - ``resets``
    * - ``ring_rst_n`` a second time, 0 to 9 ring cycles after a ring reset ends, then a
        ``FREQ`` read
@@ -191,8 +254,8 @@ cycle after it is driven, the write commits one ring cycle later and the update 
 one ring cycle after that. The clk side takes the toggle through its two-stage synchronizer
 and loads the copies one cycle later, 30 to 33 clk cycles after the ring edge that drives the
 last byte. The ``rst_n`` sweep over a ``SLIP_THR`` write starts the 16-cycle reset 0 to 47 clk
-cycles after that edge, so both its start and its end fall on each clk cycle of the transfer. Only runs with an odd seed
-play it, which is ``resets``. Note that the clk side resets the last toggle value it has seen
+cycles after that edge, so both its start and its end fall on each clk cycle of the transfer.
+Only runs with an odd seed play it, which is ``resets``. Note that the clk side resets the last toggle value it has seen
 but not its synchronizer, so when a reset ends with the toggle flipped, the copies are loaded
 in the first cycle out of reset, before the reload. Either way they end up equal to the ring
 registers, and the testbench sends no class change until the reload has run.
@@ -201,6 +264,14 @@ After ``ring_rst_n`` the toggle flips and the request rises in the first ring cy
 handshake repeats every six ring cycles, so a second ring reset 0 to 9 ring cycles later falls
 on each ring cycle of both. The configuration transfer of a write is swept one ring cycle at a
 time by the ring reset 0 to 9 ring cycles into a configuration write.
+
+The predictor's stimulus puts every symbol on the axes or the diagonals, one class per word
+after the NCO. A class change at f = 0 measures -128 by the lane 0 difference, bubble or not,
+so the predicted runs change class only at f = -8192, where the measured frequency stays
+beyond the clamp, or while the update of that word is held. The ``SLIP_THR`` sweep therefore
+runs with ENABLE 0, and the ring reset sweep with the loop running at -8192. The GAIN copy is
+seen through class changes on consecutive valid words from f = 0 until f leaves 0, which takes
+one change at GAIN 2 and 0 (f = -32 and -128) and three at GAIN 9 (f = -1).
 
 The testbench holds ``rst_n`` low for exactly 16 sampled clk edges and ``ring_rst_n`` for
 exactly 4 sampled ring edges in each case at the minimum length, which are the
@@ -211,16 +282,70 @@ first four ring cycles after ``ring_rst_n`` returns 0, the reset value of the sn
 because the first snapshot is taken at the fourth ring edge out of reset. The long ring reset
 case therefore reads at the sixth edge.
 
+Status crossing
+---------------
+
+The status crossing is tested alone by ``tb/status_crossing_tb.sv``, because the check reads
+the crossing's request, acknowledge, take strobe and captured registers, which the sign-off
+testbench may not do. ``scripts/status_crossing.sh [OUT] [RTL]`` builds it in Icarus from the
+RTL in RTL (default ``rtl``), runs it, and exits 1 unless the bench passes. CI runs it as the
+step ``status-crossing``.
+
+``clk`` runs at 1 ns and ``ring_clk`` at 10 ns, and the status inputs take new random values
+after every clk edge, so that any second capture shows. A capture is the clk edge at which the
+acknowledge rises. From then until the ring side takes the snapshot or its request is low, the
+captured values must keep what was sampled at the capture, and a snapshot taken while the ring
+side sees the clk domain running must equal them. The crossing's ``rst_n`` falls 0 to 79 clk
+cycles after a capture, which covers every clk cycle of a transfer of 6 ring cycles, and is
+held low for 16 and for 37 cycles, 160 resets in all. Two snapshots must be taken after each
+reset. The bench also prints the shortest time from a capture to its take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - changes in reset
+     - changes at the first capture after a reset
+     - shortest capture to take
+     - verdict
+   * - commit fb03420
+     - 1206
+     - 20
+     - 0.9 ns
+     - ``status_crossing: FAIL, 1226 failures``
+   * - current
+     - 0
+     - 0
+     - 27.9 ns
+     - ``status_crossing: PASS``
+
+The first capture after a reset is the case that a closed gate in reset alone does not cover.
+A reset of 16 cycles can end before the ring side has dropped a request from before it, and
+that request may still be taken on the acknowledge of the capture before the reset. The clk
+side therefore answers no request until it has seen one low since its reset. The shortest
+time also shows a second fault of fb03420. After some resets the ring side raised a request
+while its synchronizer still held the previous transfer's acknowledge, and then took each
+snapshot 7.9 ns after its capture, qualified by the acknowledge before, every 2 ring cycles.
+The ring side now takes only once its request has been high for three ring edges, so the
+synchronized acknowledge was sampled after the request rose.
+
+``tests/cases/status_crossing_bad.sh`` takes the reset and the arming out of the capture
+gate's enable again, and the bench then fails with ``captured values changed ... clk domain
+in reset``.
+
 Mutants
 -------
 
-Sign-off's mutant group was run on the top with the current testbench::
+Sign-off's mutant group was run on the top with the current testbench and RTL::
 
-    signoff run signoff/cr_top.toml --only mutants -j 2 --out OUT/top_mutants2
+    signoff run signoff/cr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out OUT/top_mut
 
-It passed in 1,163 s with 29 of 30 mutants caught over all modules and 20 of 20 in control
-logic (``96.667 % (at least 85), 29 of 30 caught`` and ``100 % (at least 70), 20 of 20 caught
-(1 others proved equivalent, 1 set aside)``). The copy's mutant group ran again in the sign-off
+It passed in 1,042 s with 29 of 30 mutants caught over all modules and 20 of 20 in control
+logic (``96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)`` and ``100 %
+(at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)``). The only
+survivor is survivor 27 below. Three mutants fell on lines that the latest design changes
+added, all in ``rtl/cr_freq_loop.sv`` (the accumulator at the error adder, the flag of the
+first valid word and the update condition), and the runs caught all three. The copy's mutant group ran again in the sign-off
 of the copy for release 1.1 (29 of 30 caught, 18 of 20 in control logic) and left the same
 three survivors as its run r08, which are answered below with the top's.
 
@@ -285,10 +410,8 @@ equivalent.
 Coverage
 --------
 
-All runs together cover 729 of 730 RTL lines (99.9%) and 164 of 165 branches (99.4%) by
-sign-off's coverage group on the current testbench::
-
-    signoff run signoff/cr_top.toml --only coverage -j 2 --out OUT/top_coverage
+All runs together cover 738 of 739 RTL lines (99.9%) and 170 of 171 branches (99.4%) by
+sign-off's coverage group on the current testbench, in the mutant run above.
 
 The only point not covered is the default arm of a case in ``rtl/cr_angle_cordic.sv`` (line
 33), which no input reaches. The clamp of the loop filter in ``rtl/cr_freq_loop.sv``, which

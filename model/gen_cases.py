@@ -15,11 +15,23 @@ File format
 ``NAME.vec`` has one line per clk cycle with the fields
 ``rst_n eq_valid eq_data check dm_valid dm_slip dm_data fexp_valid fexp_freq`` in hexadecimal
 (widths 1, 1, 256, 1, 1, 1, 256, 1 and 4 digits). The testbench drives the inputs of line j
-just after rising edge j and, where check is 1, compares the outputs just before edge j + 1.
+just after rising edge j and compares the outputs just before edge j + 1 as check says:
+
+* 1: every output equals the line.
+* 2: the line is in the entry into a reset, whose timing the specification leaves open. Each
+  group of outputs, ``dm_valid dm_slip dm_data`` and ``fexp_valid fexp_freq``, equals the line
+  or shows the reset values (all zero). The line holds what the model gives without that
+  reset, which is the word and the frequency still in the pipeline.
+* 0: the outputs are not compared with the line.
+
+On every line, whatever check says, dm_data must be zero and dm_slip low while dm_valid is
+low.
+
 ``NAME.cfg`` holds ``CTRL GAIN INIT_FREQ SLIP_THR`` for the cases that do not run with the
 reset values. These values are written over the ring while rst_n is low.
 
-Two other kinds of line may stand between the cycle lines:
+The first line of a ``.vec`` file starts with ``#`` and names the case and its generator. The
+testbench skips it. Two other kinds of line may stand between the cycle lines:
 
 * ``repeat K N``: the K cycle lines before it are played N more times, in order. The
   generator writes it only where those lines repeat exactly, inputs and expected outputs.
@@ -32,8 +44,9 @@ Every case starts with rst_n low for 16 lines, so rst_n is first sampled high at
 the word on line 20 is the first that the block accepts. Checking starts at line 20. A case
 with a .cfg file keeps eq_valid low up to line 289 and starts checking at line 280, because
 the clk copies of the configuration are reloaded at an unknown time during the 256-cycle
-loop hold, and the last held update of f (edge 276) is the first that must use them. A reset pulse of 16 lines starting at line a leaves lines a + 5 to a + 12
-unchecked, where the output registers enter reset. Bubbles carry random data.
+loop hold, and the last held update of f (edge 276) is the first that must use them. A reset
+pulse of 16 lines starting at line a marks lines a + 5 to a + 12 with check 2. Bubbles carry
+random data.
 
 Cases
 -----
@@ -89,8 +102,9 @@ full_scale
     back, so the ninth bit reaches the sliced output. A bubble follows every 49 words.
 fast_loop
     GAIN 1 and INIT_FREQ 0x1800 with QPSK at 0.11 turn per symbol and noise of 20 per
-    component. The loop starts from INIT_FREQ when the hold ends. The first valid word
-    (line 290) is skipped, so f first changes at edge 300 with the word on line 291. f then
+    component. The loop starts from INIT_FREQ when the hold ends. The first valid word since
+    reset (line 290) is skipped, because its lane 0 difference has no symbol before it, so f
+    first changes at edge 300 with the word on line 291. f then
     moves by tens of units a cycle and Δ often lies near the edge of its range, so the
     outputs depend on the exact cycle whose f sets the centre of Δ.
 freq_clamp
@@ -105,6 +119,16 @@ slip_count
     SLIP_COUNT is read as 65,000, 1,000 more, which take the count past 0xFFFF, and a still
     stretch in which it is read as 0xFFFF. Eight word patterns repeat, so most of the file is
     repeat lines.
+pull_in_below, pull_in_above
+    GAIN 8, the loop running from INIT_FREQ 0 or 0x0F00 (3840), and QPSK at radius 90 with
+    noise of 2 per component at 0.03 turn per symbol (1966 units). f must pull in from below
+    and from above and end within 2 units of 1966. A loop filter without fraction bits, which
+    steps by (fm - f) >>> 8, stops up to 255 units short from below.
+every_other
+    The reset values of the registers (ENABLE 1, GAIN 4, INIT_FREQ 0) and eq_valid high on
+    the even lines from line 16 on. The source at radius 90 with noise of 2 per component
+    advances 0.01 turn per valid symbol (655 units), so f must be updated by isolated valid
+    words, whose lane 0 difference spans the bubble before them, and end within 2 units of 655.
 """
 
 import argparse
@@ -123,11 +147,15 @@ STATUS_STILL = 200
 ADDR_FREQ = 0x05
 ADDR_SLIP_COUNT = 0x06
 FIRST_CHECKED = RESET_LINES + 4
+ENTRY_FIRST = 5
+ENTRY_LAST = 12
 CONFIG_FIRST_CHECKED = RESET_LINES + 264
 CONFIG_FIRST_VALID = 290
 STEP_LINE = 500
 SLIP_WORDS_BEFORE = 65001
 SLIP_WORDS_AFTER = 1000
+PULL_IN_OFFSET = 0.03
+PULL_IN_LINES = 2500
 
 
 def clip8(value):
@@ -179,6 +207,8 @@ class Case:
         self.unchecked = set()
         self.marks = {}
         self.reads = {}
+        self.pulses = []
+        self.entries = {}
         first_checked = CONFIG_FIRST_CHECKED if config else FIRST_CHECKED
         self.unchecked.update(range(first_checked))
 
@@ -218,7 +248,7 @@ class Case:
         start = len(self)
         for _ in range(length):
             self.add(0, 1, source.word())
-        self.unchecked.update(range(start + 5, start + 13))
+        self.pulses.append((start, length))
         return start
 
     # run the model and write the files
@@ -230,6 +260,20 @@ class Case:
             self.words = {word.line: word for word in self.model.trace}
         else:
             self.expected = run(config, self.lines)
+        self.simulate_entries(config)
+
+    def simulate_entries(self, config):
+        """The outputs of the reset entry lines as the model gives them without that pulse."""
+        for start, length in self.pulses:
+            first, last = start + ENTRY_FIRST, start + ENTRY_LAST
+            lines = list(self.lines[:last + 1])
+            for j in range(start, min(start + length, len(lines))):
+                rst_n, eq_valid, symbols = lines[j]
+                lines[j] = (1, eq_valid, symbols)
+            without = run(config, lines)
+            assert without[:start + ENTRY_FIRST] == self.expected[:start + ENTRY_FIRST], start
+            for j in range(first, last + 1):
+                self.entries[j] = without[j]
 
     def read_status(self, line):
         """Ring reads of FREQ and SLIP_COUNT from ``line`` on, where both hold still."""
@@ -244,6 +288,8 @@ class Case:
         rows = []
         for j, ((rst_n, eq_valid, symbols), out) in enumerate(zip(self.lines, self.expected)):
             check = 0 if j in self.unchecked else 1
+            if j in self.entries and check:
+                check, out = 2, self.entries[j]
             rows.append(f"{rst_n:x} {eq_valid:x} {pack_word(symbols):0256x} {check:x} "
                         f"{out.dm_valid:x} {out.dm_slip:x} {out.dm_data:0256x} "
                         f"{out.fexp_valid:x} {out.fexp_freq & 0xFFFF:04x}")
@@ -275,7 +321,8 @@ class Case:
         return text
 
     def write(self, folder):
-        text = self.compressed(self.rows())
+        text = [f"# {self.name}: generated by model/gen_cases.py from model/cr_model.py, do not edit"]
+        text += self.compressed(self.rows())
         (folder / f"{self.name}.vec").write_text("\n".join(text) + "\n")
         config_file = folder / f"{self.name}.cfg"
         if self.config:
@@ -571,6 +618,38 @@ def slip_count():
     return case
 
 
+def pull_in(name, seed, init_freq):
+    case = Case(name, seed, Config(ctrl=1, gain=8, init_freq=init_freq))
+    source = Source(case.rng, offset=PULL_IN_OFFSET, noise=2.0)
+    case.start()
+    case.traffic(source, PULL_IN_LINES - len(case))
+    case.simulate()
+
+    # f ends within 2 units of the offset, after starting on the given side of it
+    target = PULL_IN_OFFSET * 65536
+    first = case.expected[CONFIG_FIRST_VALID].fexp_freq
+    assert (first - target) * (init_freq - target) > 0, first
+    settled = steady_frequency(case, len(case) - 200, len(case))
+    assert abs(settled - target) < 2, settled
+    return case
+
+
+def every_other():
+    case = Case("every_other", 14)
+    source = Source(case.rng, offset=0.01, noise=2.0)
+    case.start()
+    while len(case) < 900:
+        case.traffic(source, 1)
+        case.idle(1)
+    case.simulate()
+
+    # isolated valid words move f to the offset
+    settled = steady_frequency(case, len(case) - 200, len(case))
+    assert abs(settled - 0.01 * 65536) < 2, settled
+    assert not any(case.lines[j][1] and case.lines[j + 1][1] for j in range(len(case) - 1))
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "clean": clean,
@@ -585,6 +664,9 @@ BUILDERS = {
     "fast_loop": fast_loop,
     "freq_clamp": freq_clamp,
     "slip_count": slip_count,
+    "pull_in_below": lambda: pull_in("pull_in_below", 15, 0),
+    "pull_in_above": lambda: pull_in("pull_in_above", 16, 0x0F00),
+    "every_other": every_other,
 }
 
 

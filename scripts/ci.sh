@@ -20,6 +20,9 @@ mkdir -p build/ci
 # Reference model
 step model python3 -m pytest -q model/test_model.py
 
+# Status crossing through a reset of the clk domain
+step status-crossing bash scripts/status_crossing.sh build/ci/status_crossing
+
 # Function: lock, design, bench and mutants on the RTL
 step signoff-top-function signoff_step build/ci/top_function.log \
     signoff/cr_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function

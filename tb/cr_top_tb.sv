@@ -392,14 +392,15 @@ module cr_top_tb;
       logic in_window = (ring_edge >= ring_assert_edge + 2) && (ring_edge <= ring_assert_edge + 4);
       logic in_release = (ring_edge > ring_free_edge) && (ring_edge <= ring_free_edge + 12);
       logic same = (ring_out_valid === dut_node.out_valid) &&
-                      (!dut_node.out_valid || ring_out_data === dut_node.out_data);
+                   (ring_out_data === (dut_node.out_valid ? dut_node.out_data : 8'h00));
       logic same_as_alt = (ring_out_valid === dut_node_alt.out_valid) &&
-                          (!dut_node_alt.out_valid || ring_out_data === dut_node_alt.out_data);
+                          (ring_out_data === (dut_node_alt.out_valid ? dut_node_alt.out_data : 8'h00));
+      logic idle = (ring_out_valid === 1'b0) && (ring_out_data === 8'h00);
       ring_checked++;
-      if (!same && !(in_window && (same_as_alt || ring_out_valid === 1'b0)) && !(in_release && same_as_alt))
+      if (!same && !(in_window && (same_as_alt || idle)) && !(in_release && same_as_alt))
         mismatch($sformatf("ring cycle %0d: ring_out valid %b data %02x, expected valid %b data %02x",
                            ring_edge, ring_out_valid, ring_out_data, dut_node.out_valid,
-                           dut_node.out_data));
+                           dut_node.out_valid ? dut_node.out_data : 8'h00));
     end
 
     ring_in_valid_q = in_valid_now;
@@ -495,6 +496,7 @@ module cr_top_tb;
   // Case files
 
   int case_lines = 0;
+  int reset_words_seen = 0;
   int steady_first = 600;
   int steady_valid = 0;
   int steady_cycles = 0;
@@ -522,10 +524,36 @@ module cr_top_tb;
     return sum / 56.0;
   endfunction
 
-  task automatic check_case_line(int line, logic expect_valid, logic expect_slip,
+  // dm_data is zero and dm_slip low whenever dm_valid is low, in every cycle
+  function automatic void check_bubble_outputs(string where);
+    if (dm_valid !== 1'b0 && dm_valid !== 1'b1)
+      mismatch($sformatf("%s dm_valid is %b", where, dm_valid));
+    if (dm_valid === 1'b1) return;
+    if (dm_slip !== 1'b0)
+      mismatch($sformatf("%s dm_slip %b with dm_valid low", where, dm_slip));
+    compare_word({where, " with dm_valid low"}, '0, dm_data);
+  endfunction
+
+  // A line marked 2 may show the word given or the reset values, each output group on its own
+  task automatic check_case_line(int line, logic [3:0] check, logic expect_valid, logic expect_slip,
                                  logic [1023:0] expect_data, logic expect_fexp_valid,
                                  logic [15:0] expect_fexp_freq);
     string where = $sformatf("line %0d", line);
+    logic dm_reset = (dm_valid === 1'b0) && (dm_slip === 1'b0) && (dm_data === '0);
+    logic fexp_reset = (fexp_valid === 1'b0) && (fexp_freq === '0);
+    check_bubble_outputs(where);
+    if (check == 4'd0) return;
+    if (check == 4'd2) begin
+      if (dm_reset || (dm_valid === expect_valid && dm_slip === expect_slip && dm_data === expect_data)) begin
+        if (dm_valid === 1'b1) reset_words_seen++;
+      end else
+        mismatch($sformatf("%s in reset entry: dm_valid %b dm_slip %b, expected the reset values or dm_valid %b dm_slip %b",
+                           where, dm_valid, dm_slip, expect_valid, expect_slip));
+      if (!fexp_reset && !(fexp_valid === expect_fexp_valid && fexp_freq === expect_fexp_freq))
+        mismatch($sformatf("%s in reset entry: fexp_valid %b fexp_freq %04x, expected 0 0000 or %b %04x",
+                           where, fexp_valid, fexp_freq, expect_fexp_valid, expect_fexp_freq));
+      return;
+    end
     if (dm_valid !== expect_valid)
       mismatch($sformatf("%s dm_valid expected %b got %b", where, expect_valid, dm_valid));
     if (dm_slip !== expect_slip)
@@ -564,7 +592,7 @@ module cr_top_tb;
     logic rst_n;
     logic valid;
     logic [1023:0] data;
-    logic check;
+    logic [3:0] check;
     logic expect_valid;
     logic expect_slip;
     logic [1023:0] expect_data;
@@ -607,8 +635,8 @@ module cr_top_tb;
     int line = case_line_number;
     @(posedge clk);
     #(period * 0.25);
-    if (entry.check) check_case_line(line, entry.expect_valid, entry.expect_slip, entry.expect_data,
-                                     entry.expect_fexp_valid, entry.expect_fexp_freq);
+    check_case_line(line, entry.check, entry.expect_valid, entry.expect_slip, entry.expect_data,
+                    entry.expect_fexp_valid, entry.expect_fexp_freq);
     if (line >= steady_first) begin
       steady_cycles++;
       if (dm_valid === 1'b1) steady_valid++;
@@ -675,7 +703,7 @@ module cr_top_tb;
     // A cycle line, a repeat of the lines before it, or a ring read to start
     case_line_number = 0;
     while ($fgets(text, fd) > 0) begin
-      if (text.len() < 8) continue;
+      if (text.len() < 8 || text.getc(0) == "#") continue;
       if (text.substr(0, 5) == "repeat") begin
         if ($sscanf(text, "repeat %d %d", period_lines, count) != 2 || period_lines < 1 ||
             period_lines > REPEAT_MAX || period_lines > case_line_number) begin
@@ -698,8 +726,9 @@ module cr_top_tb;
       fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h", entry.rst_n, entry.valid, entry.data, entry.check,
                        entry.expect_valid, entry.expect_slip, entry.expect_data, entry.expect_fexp_valid,
                        entry.expect_fexp_freq);
-      if (fields != 9) begin
-        mismatch($sformatf("%s.vec line %0d: %0d fields read", path, case_line_number, fields));
+      if (fields != 9 || entry.check > 4'd2) begin
+        mismatch($sformatf("%s.vec line %0d: %0d fields read, check %0d", path, case_line_number, fields,
+                           entry.check));
         finish_run();
       end
       play_line(path, entry);
@@ -711,7 +740,8 @@ module cr_top_tb;
     end
     wait (case_reads.size() == 0 && !case_reader_busy);
     case_lines += case_line_number;
-    $display("%s: %0d lines played, %0d mismatches", path, case_line_number, mismatches);
+    $display("%s: %0d lines played, %0d mismatches, %0d pipeline words taken in reset entries", path,
+             case_line_number, mismatches, reset_words_seen);
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -722,6 +752,7 @@ module cr_top_tb;
   // stimulus. Only the slip threshold depends on the width.
 
   localparam int FREQ_EIGHTH = -8192;
+  localparam int FRACTION_BITS = 15;
   localparam int HOLD_CYCLES = 256;
   localparam int CONFIG_MASK = 40;
   localparam int RELOAD_DELAY = 16;
@@ -730,6 +761,8 @@ module cr_top_tb;
   localparam int RING_GAPS = 10;
   localparam int LONG_RESET_READ_IDLE = 5;
   localparam int TRANSFER_SWEEP = 48;
+  localparam int ENTRY_EDGES = 11;
+  localparam int ENTRY_WORDS = 6;
 
   typedef struct packed {
     logic enable;
@@ -744,6 +777,7 @@ module cr_top_tb;
   logic [1023:0] word_data [HISTORY];
   logic word_alive [HISTORY];
   logic [63:0] word_axis [HISTORY];
+  logic word_west_axis [HISTORY];
   int word_freq [HISTORY];
   int word_psi [HISTORY];
   logic word_slip [HISTORY];
@@ -751,6 +785,9 @@ module cr_top_tb;
   int freq_after [HISTORY];
 
   int pred_freq = 0;
+  int pred_accumulator = 1 << (FRACTION_BITS - 1);
+  logic pred_word_seen = 1'b0;
+  logic pred_wrap_axis = 1'b1;
   int pred_nco_freq = 0;
   int pred_psi = 0;
   int pred_hold = 0;
@@ -759,8 +796,13 @@ module cr_top_tb;
   int slip_count = 0;
   copies_t copies;
   int check_from = 14;
-  int output_mask_from = -1;
-  int output_mask_until = -1;
+  int entry_low_edge = -100;
+  int entry_reset_edge = -100;
+  logic entry_valid [ENTRY_WORDS];
+  logic entry_slip [ENTRY_WORDS];
+  logic [1023:0] entry_data [ENTRY_WORDS];
+  logic entry_fexp_valid [2];
+  int entry_fexp_freq [2];
   int freq_mask_until = 0;
   int valid_mask_until = 0;
   int reload_edge = -1;
@@ -774,6 +816,7 @@ module cr_top_tb;
       rst_samples[k] = 1'b0;
       word_alive[k] = 1'b0;
       word_axis[k] = '0;
+      word_west_axis[k] = 1'b1;
       word_freq[k] = 0;
       word_psi[k] = 0;
       word_slip[k] = 1'b0;
@@ -808,6 +851,17 @@ module cr_top_tb;
     if (value < -8192) return -8192;
     if (value > 8191) return 8191;
     return value;
+  endfunction
+
+  function automatic int saturate_accumulator(int value);
+    if (value < -(1 << 28)) return -(1 << 28);
+    if (value > (1 << 28) - 1) return (1 << 28) - 1;
+    return value;
+  endfunction
+
+  // Loop filter accumulator for f, offset by half a unit
+  function automatic int accumulator_of(int freq);
+    return (freq << FRACTION_BITS) + (1 << (FRACTION_BITS - 1));
   endfunction
 
   function automatic copies_t ring_copies();
@@ -896,10 +950,11 @@ module cr_top_tb;
     return (x > 0) ? 0 : -512;
   endfunction
 
-  // Measured frequency of a word whose predecessor is valid
+  // Measured frequency of a word. Lane 0 follows lane 63 of the last valid word, or θq 0
+  // after reset.
   function automatic int measured_freq(int word);
     int center = freq_after[slot(word + 2)] >>> 6;
-    int previous = word_axis[slot(word - 1)][63] ? 0 : 128;
+    int previous = word_west_axis[slot(word)] ? 0 : 128;
     int sum = 0;
     for (int lane = 0; lane < WORD_LANES; lane++) begin
       int theta = word_axis[slot(word)][lane] ? 0 : 128;
@@ -974,19 +1029,18 @@ module cr_top_tb;
     int word;
     logic reset;
     logic held;
-    int next_freq, next_psi, next_nco, next_hold;
+    int next_accumulator, next_freq, next_psi, next_nco, next_hold;
+    logic next_word_seen;
     int expect_fexp_freq;
     logic expect_valid, expect_slip, expect_fexp_valid;
     logic [1023:0] expect_data;
+    logic in_entry;
 
     clk_edge++;
     t = clk_edge;
     rst_samples[slot(t)] = (rst_n === 1'b1);
     reset = (t < 5) || !rst_samples[slot(t - 4)];
-    if (t >= 2 && !rst_samples[slot(t)] && rst_samples[slot(t - 1)]) begin
-      output_mask_from = t + 4;
-      output_mask_until = t + 11;
-    end
+    if (t >= 2 && !rst_samples[slot(t)] && rst_samples[slot(t - 1)]) entry_low_edge = t;
 
     // Configuration copies: ring writes, ring reset and the reload after rst_n
     if (cfg_commit_pending) begin
@@ -1004,16 +1058,22 @@ module cr_top_tb;
     end
     if (t == reload_edge) copies = ring_copies();
 
-    // Loop filter, NCO and hold counter
+    // Loop filter on the word at stage 9, skipping the first valid word after reset
     held = (pred_hold < HOLD_CYCLES) || !copies.enable;
-    next_freq = pred_freq;
-    if (held) next_freq = copies.init_freq;
-    else if (alive(t - 9) && alive(t - 10))
-      next_freq = saturate_freq(pred_freq + ((measured_freq(t - 9) - pred_freq) >>> copies.gain));
+    next_accumulator = pred_accumulator;
+    if (held) next_accumulator = accumulator_of(copies.init_freq);
+    else if (alive(t - 9) && pred_word_seen)
+      next_accumulator = saturate_accumulator(pred_accumulator +
+          ((accumulator_of(measured_freq(t - 9)) - pred_accumulator) >>> copies.gain));
+    next_word_seen = pred_word_seen || alive(t - 9);
+    next_freq = next_accumulator >>> FRACTION_BITS;
+
+    // NCO and hold counter
     next_psi = alive(t - 2) ? ((pred_psi + 64 * pred_nco_freq) & 'hFFFF) : pred_psi;
     next_nco = pred_freq;
     next_hold = (pred_hold < HOLD_CYCLES) ? pred_hold + 1 : pred_hold;
     expect_fexp_freq = pred_freq;
+    expect_fexp_valid = !held_before;
 
     // Output word, then the unwrap of this edge
     expect_valid = alive(t - LATENCY);
@@ -1023,8 +1083,26 @@ module cr_top_tb;
     unwrap_edge(t);
     if (expect_slip && slip_count < 'hFFFF) slip_count++;
 
+    // The words that the pipeline would still show had the reset come later, for the reset
+    // entry. Their block phases are all known at this edge.
+    if (reset && !last_edge_reset) begin
+      entry_reset_edge = t;
+      for (int k = 0; k < ENTRY_WORDS; k++) begin
+        entry_valid[k] = alive(t + k - LATENCY);
+        entry_slip[k] = entry_valid[k] && word_slip[slot(t + k - LATENCY)];
+        entry_data[k] = entry_valid[k] ? predicted_output(t + k - LATENCY) : '0;
+      end
+      entry_fexp_valid[0] = expect_fexp_valid;
+      entry_fexp_freq[0] = expect_fexp_freq;
+      entry_fexp_valid[1] = !held;
+      entry_fexp_freq[1] = next_freq;
+    end
+
     if (reset) begin
+      next_accumulator = accumulator_of(0);
       next_freq = 0;
+      next_word_seen = 1'b0;
+      pred_wrap_axis = 1'b1;
       next_psi = 0;
       next_nco = 0;
       next_hold = 0;
@@ -1044,7 +1122,8 @@ module cr_top_tb;
     end
     last_edge_reset = reset;
 
-    // Word sampled at this edge
+    // Word sampled at this edge. A word sampled with rst_n low is flushed before it leaves,
+    // so it may carry any data.
     word = t - 1;
     word_alive[slot(word)] = (eq_valid === 1'b1) && !reset;
     word_data[slot(word)] = eq_data;
@@ -1054,10 +1133,16 @@ module cr_top_tb;
     for (int lane = 0; lane < WORD_LANES; lane++) begin
       int theta = symbol_theta(lane_i(eq_data, lane), lane_q(eq_data, lane));
       word_axis[slot(word)][lane] = (theta == 0);
-      if (word_alive[slot(word)] && theta < 0)
+      if (word_alive[slot(word)] && theta < 0 && rst_samples[slot(t)])
         bench_fault($sformatf("word %0d lane %0d is off the stimulus set", word, lane));
     end
+    if (word_alive[slot(word)]) begin
+      word_west_axis[slot(word)] = pred_wrap_axis;
+      pred_wrap_axis = word_axis[slot(word)][63];
+    end
 
+    pred_accumulator = next_accumulator;
+    pred_word_seen = next_word_seen;
     pred_freq = next_freq;
     pred_psi = next_psi;
     pred_nco_freq = next_nco;
@@ -1066,17 +1151,40 @@ module cr_top_tb;
     set_status(pred_freq, slip_count);
 
     // fexp_valid goes with fexp_freq: it tells whether the update at the edge before ran
-    expect_fexp_valid = !held_before;
     held_before = held || reset;
 
-    // Compare the outputs of this cycle
-    if (t < check_from || (t >= output_mask_from && t <= output_mask_until)) return;
+    // Compare the outputs of this cycle. The entry into reset is not timed by the
+    // specification, so from the first low sample of rst_n on each output group may show
+    // the reset values instead of the word or frequency of the pipeline.
+    if (t < check_from) return;
+    check_bubble_outputs($sformatf("cycle %0d", t));
+    in_entry = (t > entry_low_edge) && (t <= entry_low_edge + ENTRY_EDGES);
+    if (in_entry) begin
+      int k = t - entry_reset_edge;
+      logic dm_reset = (dm_valid === 1'b0) && (dm_slip === 1'b0) && (dm_data === '0);
+      logic fexp_reset = (fexp_valid === 1'b0) && (fexp_freq === '0);
+      logic entry_word = (k >= 0) && (k < ENTRY_WORDS) && (dm_valid === entry_valid[k]) &&
+                         (dm_slip === entry_slip[k]) && (dm_data === entry_data[k]);
+      logic entry_fexp = (k >= 0) && (k < 2) && (fexp_valid === entry_fexp_valid[k]) &&
+                         (fexp_freq === 16'(entry_fexp_freq[k]));
+      if (dm_reset || entry_word) begin
+        if (dm_valid === 1'b1) reset_words_seen++;
+        if (dm_valid === 1'b1) words_checked++;
+        expect_valid = dm_valid;
+        expect_slip = dm_slip;
+        expect_data = dm_data;
+      end
+      if (fexp_reset || entry_fexp) begin
+        expect_fexp_valid = fexp_valid;
+        expect_fexp_freq = int'($signed(fexp_freq));
+      end
+    end
     if (dm_valid !== expect_valid)
       mismatch($sformatf("cycle %0d dm_valid expected %b got %b", t, expect_valid, dm_valid));
     if (dm_slip !== expect_slip)
       mismatch($sformatf("cycle %0d dm_slip expected %b got %b", t, expect_slip, dm_slip));
     compare_word($sformatf("cycle %0d", t), expect_data, dm_data);
-    if (expect_valid) words_checked++;
+    if (expect_valid && !in_entry) words_checked++;
     if (t > valid_mask_until && fexp_valid !== expect_fexp_valid)
       mismatch($sformatf("cycle %0d fexp_valid expected %b got %b", t, expect_fexp_valid, fexp_valid));
     if (t > freq_mask_until && fexp_freq !== 16'(expect_fexp_freq))
@@ -1091,8 +1199,9 @@ module cr_top_tb;
 
   // ---------------------------------------------------------------------------------------
   // Stimulus for the predicted runs. A word is one class (axes or diagonals) after the NCO,
-  // which turns odd lanes by 1/8 turn at f = -8192. The class changes only after a bubble
-  // while f is 0, because the lane 0 difference of a change would move f.
+  // which turns odd lanes by 1/8 turn at f = -8192. At f = 0 the lane 0 difference of a class
+  // change measures -128, bubble or not, so the class changes only at f = -8192, where the
+  // measured frequency stays beyond the clamp, or while the update of the word is held.
 
   typedef enum int {GEN_IDLE, GEN_TRAFFIC} gen_mode_t;
   typedef enum int {SWITCH_NONE, SWITCH_AFTER_VALID, SWITCH_AFTER_BUBBLE} switch_t;
@@ -1103,6 +1212,8 @@ module cr_top_tb;
   logic gen_idle_after_switch = 1'b0;
   int gen_force_valid = -1;
   int gen_idle_until = -1;
+  int gen_flips = 0;
+  logic gen_every_cycle = 1'b0;
   logic gen_class = 1'b0;
   logic gen_last_valid = 1'b0;
 
@@ -1128,31 +1239,53 @@ module cr_top_tb;
     endcase
   endfunction
 
+  // A class change leaves f alone at -8192, or while the update of this word (9 cycles on)
+  // is held in the DUT as well as here
+  function automatic logic change_keeps_freq(int freq);
+    if (freq == FREQ_EIGHTH) return 1'b1;
+    if (pred_hold + 16 < HOLD_CYCLES) return 1'b1;
+    return !copies.enable && clk_edge > freq_mask_until && clk_edge > valid_mask_until;
+  endfunction
+
   task automatic generate_word();
     int cycle = clk_edge;
     int freq = pred_freq;
     logic valid;
     logic change = 1'b0;
+    logic flushed = 1'b0;
     logic [1023:0] word = random_word();
 
     valid = (gen_mode == GEN_TRAFFIC) && cycle > gen_idle_until && $urandom_range(9) != 0;
+    if (gen_every_cycle) begin
+      valid = (gen_mode == GEN_TRAFFIC);
+      flushed = (rst_n === 1'b0);
+    end
     if (gen_switch == SWITCH_AFTER_VALID) valid = (gen_mode == GEN_TRAFFIC);
     if (gen_switch == SWITCH_AFTER_BUBBLE) valid = !gen_last_valid && (gen_mode == GEN_TRAFFIC);
     if (cycle == gen_force_valid) valid = 1'b1;
-    if (valid && freq != 0 && freq != FREQ_EIGHTH) begin
+    if (valid && !flushed && freq != 0 && freq != FREQ_EIGHTH) begin
       if (cycle == gen_force_valid) bench_fault($sformatf("forced word at cycle %0d with f = %0d", cycle, freq));
       valid = 1'b0;
     end
 
-    if (valid) begin
-      if (gen_switch == SWITCH_AFTER_VALID && gen_last_valid) change = 1'b1;
+    if (valid && !flushed) begin
+      if (gen_flips > 0) begin
+        change = 1'b1;
+        if (--gen_flips == 0) gen_mode = GEN_IDLE;
+      end else if (gen_switch == SWITCH_AFTER_VALID && gen_last_valid) change = 1'b1;
       else if (gen_switch == SWITCH_AFTER_BUBBLE) change = 1'b1;
-      else if (gen_allow_switch && (!gen_last_valid || freq == FREQ_EIGHTH) && $urandom_range(3) == 0)
+      else if (gen_allow_switch && change_keeps_freq(freq) && $urandom_range(3) == 0)
         change = 1'b1;
       if (change) begin
+        if (gen_flips == 0 && gen_switch != SWITCH_NONE && !change_keeps_freq(freq))
+          bench_fault($sformatf("class change at cycle %0d would move f from %0d", cycle, freq));
         gen_class = !gen_class;
         if (gen_switch != SWITCH_NONE && gen_idle_after_switch) gen_mode = GEN_IDLE;
         gen_switch = SWITCH_NONE;
+      end else if (freq == 0 && !change_keeps_freq(freq)) begin
+        // Continue the class of lane 63 of the last valid word, which may differ from the
+        // class after traffic at f = -8192
+        gen_class = pred_wrap_axis;
       end
       for (int lane = 0; lane < WORD_LANES; lane++)
         word[16 * lane +: 16] = stimulus_symbol(gen_class ^ (freq == FREQ_EIGHTH && lane[0]));
@@ -1413,6 +1546,25 @@ module cr_top_tb;
     ring_read(8'd1, ADDR_GAIN, 32'h3);
     ring_drain();
 
+    // Reset for 4 ring cycles from the third byte of a write that passes the node on its way
+    // to the second node. Its data bytes are not zero, so ring_out_data shows any byte left
+    // in the output register once ring_out_valid has fallen.
+    $display("ring: ring_rst_n in a frame that passes the node");
+    expect_frame(EXPECT_PREFIX, '{8'hFF, 8'h82, 8'hA5, 8'h5A, 8'hC3, 8'h3C}, "passing write cut by reset");
+    ring_slot(1'b1, 8'h01);
+    ring_slot(1'b1, 8'h82);
+    ring_slot(1'b1, 8'hA5);
+    ring_pin(1'b0);
+    ring_slot(1'b1, 8'h5A);
+    ring_slot(1'b1, 8'hC3);
+    ring_slot(1'b1, 8'h3C);
+    ring_slot(1'b0, 8'h00);
+    ring_pin(1'b1);
+    ring_idle(4);
+    ring_read(8'd1, ADDR_GAIN, 32'h3);
+    ring_read(8'd0, ADDR_GAIN, 32'h4);
+    ring_drain();
+
     // A frame that starts in the cycle the pin is released reaches the node while it is
     // still in reset, so all of it is dropped
     $display("ring: frame cut by the end of a ring reset");
@@ -1483,6 +1635,29 @@ module cr_top_tb;
     ring_idle(idle_after);
   endtask
 
+  // Class changes on consecutive valid words from f = 0 until f leaves 0, and the f they leave
+  function automatic void gain_flips(int gain, output int flips, output int freq);
+    int accumulator = accumulator_of(0);
+    flips = 0;
+    while ((accumulator >>> FRACTION_BITS) == 0) begin
+      accumulator += (accumulator_of(-128) - accumulator) >>> gain;
+      flips++;
+    end
+    freq = accumulator >>> FRACTION_BITS;
+  endfunction
+
+  // rst_n for 16 cycles with a valid word in every cycle, driven at a given point of the clk
+  // period. The words sampled with rst_n low carry random data.
+  task automatic rst_pulse_at(real phase, int cycles);
+    @(posedge clk);
+    #(period * phase);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(period * phase);
+    rst_n = 1'b1;
+    gen_force_valid = clk_edge + 4;
+  endtask
+
   // rst_n twice, the second time a given number of cycles after the first ends, while the
   // status handshake restarts and the reload that it asks for crosses to the clk side
   task automatic reset_in_reload(int gap);
@@ -1494,11 +1669,24 @@ module cr_top_tb;
 
   task automatic run_resets();
     int gains [3] = '{2, 9, 0};
+    real phases [4] = '{0.15, 0.4, 0.65, 0.9};
     start_predicted_run();
     gen_mode = GEN_TRAFFIC;
     gen_allow_switch = 1'b1;
     clk_wait(300 + $urandom_range(50));
     $display("resets: after the first release");
+    read_registers(32'h1, 32'h4, 32'h0, 32'h400, 0);
+
+    // rst_n in mid-traffic with a valid word in every cycle, at several points of the period
+    gen_every_cycle = 1'b1;
+    foreach (phases[k]) begin
+      $display("resets: rst_n for 16 cycles with a word in every cycle, driven at %0.2f of the period",
+               phases[k]);
+      clk_wait($urandom_range(9));
+      rst_pulse_at(phases[k], 16);
+      clk_wait(280);
+    end
+    gen_every_cycle = 1'b0;
     read_registers(32'h1, 32'h4, 32'h0, 32'h400, 0);
 
     // rst_n alone after one configuration write: ENABLE 0 must come back after the reset
@@ -1584,10 +1772,13 @@ module cr_top_tb;
     read_registers(32'h1, 32'h4, 32'h0, 32'h400, FREQ_EIGHTH);
     gen_allow_switch = 1'b1;
 
-    // Back to f = 0 through the hold, then each GAIN seen through one class change without a
-    // bubble before it, which measures -128: f = -128 >>> GAIN
+    // Back to f = 0 through the hold, then each GAIN seen through class changes on
+    // consecutive valid words, each of which measures -128, until f leaves 0
     $display("resets: GAIN copy");
     foreach (gains[k]) begin
+      int flips;
+      int freq;
+      gain_flips(gains[k], flips, freq);
       gen_mode = GEN_IDLE;
       ring_write(8'd0, ADDR_CTRL, 32'h0);
       ring_write(8'd0, ADDR_GAIN, 32'(gains[k]));
@@ -1599,11 +1790,10 @@ module cr_top_tb;
       gen_allow_switch = 1'b0;
       gen_mode = GEN_TRAFFIC;
       clk_wait(30);
-      gen_idle_after_switch = 1'b1;
-      gen_switch = SWITCH_AFTER_VALID;
+      gen_flips = flips;
       clk_wait(60);
-      gen_idle_after_switch = 1'b0;
-      read_registers(32'h1, 32'(gains[k]), 32'h0, 32'h400, -128 >>> gains[k]);
+      $display("  GAIN %0d: %0d class changes take f to %0d", gains[k], flips, freq);
+      read_registers(32'h1, 32'(gains[k]), 32'h0, 32'h400, freq);
     end
     ring_write(8'd0, ADDR_CTRL, 32'h0);
     ring_drain();
@@ -1686,7 +1876,6 @@ module cr_top_tb;
     if (seed % 2 == 1) begin
       gen_mode = GEN_IDLE;
       ring_write(8'd0, ADDR_INIT_FREQ, 32'h0);
-      ring_write(8'd0, ADDR_CTRL, 32'h1);
       ring_drain();
       clk_wait(CONFIG_MASK);
       gen_class = 1'b0;
@@ -1719,21 +1908,25 @@ module cr_top_tb;
         ring_read(8'd0, ADDR_SLIP_THR, threshold);
         ring_drain();
       end
-      read_registers(32'h1, 32'h4, 32'h0, 32'h0, 0);
+      read_registers(32'h0, 32'h4, 32'h0, 32'h0, 0);
     end
 
-    // Back to f = 0 and SLIP_THR 0 in the copies, then the sweep
+    // The loop running at -1/8 turn per symbol, where class changes keep f, then the sweep.
+    // INIT_FREQ is -8192 before each transfer, because the CTRL write that the ring reset cuts
+    // may commit and hold the loop.
     gen_mode = GEN_IDLE;
-    ring_write(8'd0, ADDR_INIT_FREQ, 32'h0);
+    ring_write(8'd0, ADDR_INIT_FREQ, 32'h0000_E000);
     ring_drain();
     clk_wait(CONFIG_MASK);
     ring_write(8'd0, ADDR_CTRL, 32'h1);
     ring_drain();
+    clk_wait(CONFIG_MASK);
     gen_mode = GEN_TRAFFIC;
     for (int offset = 0; offset < 10; offset++) begin
       $display("resets: ring_rst_n %0d ring cycles into a configuration transfer", offset);
       gen_allow_switch = 1'b0;
       ring_write(8'd0, ADDR_SLIP_THR, 32'h0);
+      ring_write(8'd0, ADDR_INIT_FREQ, 32'h0000_E000);
       ring_drain();
       clk_wait(CONFIG_MASK);
       swept_transfer(offset);
@@ -1744,10 +1937,10 @@ module cr_top_tb;
       ring_read(8'd0, ADDR_SLIP_THR, 32'h400);
       ring_drain();
     end
-    read_registers(32'h1, 32'h4, 32'h0, 32'h400, 0);
+    read_registers(32'h1, 32'h4, 32'h0, 32'h400, FREQ_EIGHTH);
     if (status_count < 10) bench_fault($sformatf("%0d slips after the sweep, 10 expected", status_count));
     clk_wait(30);
-    $display("resets: %0d words checked", words_checked);
+    $display("resets: %0d words checked, %0d pipeline words taken in reset entries", words_checked, reset_words_seen);
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -1781,6 +1974,8 @@ module cr_top_tb;
         cases.push_back("tests/cases/offsets");
         cases.push_back("tests/cases/freq_clamp");
         cases.push_back("tests/cases/fast_loop");
+        cases.push_back("tests/cases/pull_in_below");
+        cases.push_back("tests/cases/pull_in_above");
       end
       "slip": begin
         cases.push_back("tests/cases/slip");
@@ -1789,6 +1984,7 @@ module cr_top_tb;
       "bubbles": begin
         cases.push_back("tests/cases/bubbles_0100");
         cases.push_back("tests/cases/bubbles_0200");
+        cases.push_back("tests/cases/every_other");
       end
       default: ;
     endcase
@@ -1801,6 +1997,7 @@ module cr_top_tb;
     // Watchdog in simulated time, a few times the length of each run
     case (test_name)
       "ring": watchdog_ns = 30000;
+      "offsets": watchdog_ns = 40000;
       "resets": watchdog_ns = 120000;
       "slip": watchdog_ns = 150000;
       default: watchdog_ns = 20000;
