@@ -53,8 +53,9 @@ or a flow run.
      - Holding ψ when a bubble's sum reached the loop filter gave the next seven words an extra
        64·f, half a turn at f = 0x0200.
      - high
-     - The NCO advances only after a valid word took its phase; the loop filter skips a bubble
-       and the word after it.
+     - The NCO advances only after a valid word took its phase, and the loop filter skips a
+       bubble. The word after a bubble takes its lane 0 difference from lane 63 of the last
+       valid word (row E4).
      - ``bubbles``: bubbles of 1 and 20 cycles at f = 0x0100 and 0x0200
    * - R7
      - The ring bank's clock gate stayed closed during reset, ψ had no reset, and the SRAMs
@@ -68,7 +69,7 @@ or a flow run.
        X into the quadrant count after reset.
      - high
      - The wrap register carries its word's valid, the unwrap skips invalid blocks, S is zero
-       for a bubble, and link and wrap registers are clocked in every cycle.
+       for a bubble, and link and block-sum wrap registers are clocked in every cycle.
      - ``bubbles`` (bubble after a slip in block 7), ``reset_mid`` (first word after reset)
    * - R9
      - With an update toggle that both sides reset to zero, a reset of one domain alone
@@ -634,3 +635,59 @@ r31's own checks found one more fault. This row is what answers it.
        5.5) um, ``clkbuf_slew_28/A`` 33.0 ps and the new buffer's input 35.1 ps at SS on
        the round's extraction (129.8 ps before), setup and hold unchanged; not yet in a full
        build
+
+Directed cases on the RTL of release 1.0 and its successors up to commit fb03420 found five
+faults of function, each where the rule of the interface description or the purpose of the
+loop was not met. The first two break the rule that data are zero while their valid is low,
+which the testbench did not check in the cycles concerned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Valid words of random data in every cycle, then ``rst_n`` low for 16 cycles. After
+       edge a + 4 (a the first edge that samples it low) ``dm_valid`` is low while
+       ``dm_data`` carries the word that was due, because the copy's output register loads
+       the stage-20 word at the edge at which the valids clear.
+     - medium
+     - The copy's stage-20 valid is gated by its reset, so the register loads zero at a + 4.
+     - the testbench's zero check in every cycle of every run, in ``resets`` and
+       ``reset_mid``
+   * - E2
+     - A frame passing the node and ``ring_rst_n`` low for 4 cycles in its middle.
+       ``ring_out_valid`` is low after ring edge a + 3 while ``ring_out_data`` holds the
+       byte that was being passed on.
+     - medium
+     - ``ring_out_data`` is reset with ``ring_out_valid``.
+     - the ring checker's zero check, in ``ring`` and ``resets``
+   * - E3
+     - GAIN 12 and a line at +0.03 turn per symbol. f stays 0 for 24,576 words and three
+       quarters of the decisions are wrong, because ``(fm - f) >>> GAIN`` rounds toward
+       minus infinity: f stops up to 2^GAIN - 1 short from below, never rises from 0 at GAIN
+       13 and above, and runs past a noisy fm from above.
+     - high
+     - The loop filter keeps 15 fraction bits below f in an accumulator offset by half a
+       unit, so f settles within one unit of a constant fm from either side at every GAIN.
+     - ``pull_in_below``, ``pull_in_above``
+   * - E4
+     - eq_valid high in every other cycle at +0.01 turn per symbol. f stays 0 after 2,000
+       valid words, because f was updated only when the word before was valid too.
+     - high
+     - f is updated on every valid word but the first after a reset. The wrap register of
+       lane 63's angle is loaded only by valid words, so the lane 0 difference after a
+       bubble spans one symbol.
+     - ``every_other``
+   * - E5
+     - The clk domain's reset falling after the status capture and before the ring side
+       takes the snapshot. Reset clears the acknowledge while the synchronized request is
+       high, the capture gate opens and the held data change 0.73 ns before the ring edge
+       that takes them.
+     - medium
+     - The capture gate is closed while the clk domain is in reset.
+     - ``scripts/status_crossing.sh``, the reset's fall swept across the handshake

@@ -340,12 +340,13 @@ Sign-off's mutant group was run on the top with the current testbench and RTL::
 
     signoff run signoff/cr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out OUT/top_mut
 
-It passed in 1,042 s with 29 of 30 mutants caught over all modules and 20 of 20 in control
+It passed in 758 s with 29 of 30 mutants caught over all modules and 20 of 20 in control
 logic (``96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)`` and ``100 %
-(at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)``). The only
-survivor is survivor 27 below. Three mutants fell on lines that the latest design changes
-added, all in ``rtl/cr_freq_loop.sv`` (the accumulator at the error adder, the flag of the
-first valid word and the update condition), and the runs caught all three. The copy's mutant group ran again in the sign-off
+(at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)``), on the RTL of
+commit 27dfc83 and the testbench of b0553d4. The only survivor is survivor 27 below. Five of
+the drawn mutants fell on logic that the five function fixes changed (the status crossing's
+take strobe and its request, the loop filter's error adder and update adder, and the ring
+node's output byte), and the runs caught all five. The copy's mutant group ran again in the sign-off
 of the copy for release 1.1 (29 of 30 caught, 18 of 20 in control logic) and left the same
 three survivors as its run r08, which are answered below with the top's.
 
@@ -410,7 +411,7 @@ equivalent.
 Coverage
 --------
 
-All runs together cover 738 of 739 RTL lines (99.9%) and 170 of 171 branches (99.4%) by
+All runs together cover 745 of 746 RTL lines (99.9%) and 173 of 174 branches (99.4%) by
 sign-off's coverage group on the current testbench, in the mutant run above.
 
 The only point not covered is the default arm of a case in ``rtl/cr_angle_cordic.sv`` (line
