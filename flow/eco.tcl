@@ -342,6 +342,11 @@ if {$step eq "extract"} {
     foreach line [split $slew_report \n] {
         set pin [lindex $line 0]
         if {![string match */* $pin] || [set iterm [$block findITerm $pin]] eq "NULL"} continue
+
+        # Skip a driver's own pin, whose loads are listed too. Buffering it as
+        # a load tied the new buffer's input to nothing and its output to the
+        # driver's (r33: eco_slew_8 and eco_slew_26 on _8002_/Y and _5321_/Y).
+        if {[$iterm isOutputSignal]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         set driver ""

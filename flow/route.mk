@@ -37,12 +37,13 @@ $(eval $(call stage,5_2_route,5_2_route.odb,$(PINNED) flow/route_detail.tcl,\
 
 # Timing ECO between routing and fill on the levels listed: extraction,
 # repair on the extracted wires, then routing of the changed nets only, in
-# two rounds. The second repairs on the first's own extraction what the
-# first's routed wires broke; with nothing to repair it routes nothing. Fill
-# starts from the last round's checkpoint there, and from the routed one
-# elsewhere.
+# three rounds. Each later round repairs on the round before's own
+# extraction what that round's routed wires broke; with nothing to repair it
+# routes nothing. In r33 the second round's routed wires left two slew
+# violations (372 and 352 ps at SS against 320 ps). Fill starts from the last
+# round's checkpoint there, and from the routed one elsewhere.
 ECO_LEVELS ?= cr_top
-ECO_ROUNDS := 5_3_eco 5_4_eco
+ECO_ROUNDS := 5_3_eco 5_4_eco 5_5_eco
 ROUTED := $(if $(filter $(LEVEL),$(ECO_LEVELS)),$(lastword $(ECO_ROUNDS)),5_2_route)
 ECO_INPUTS := flow/eco.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON)
 $(eval $(call stage,5_3_eco_extract,5_2_route.spef,ECO_STEP=extract $(PINNED) flow/eco.tcl,\
@@ -60,6 +61,7 @@ $(LEVEL_DIR)/$(1).spef: $(LEVEL_DIR)/$(1).odb
 endef
 $(eval $(call eco_round,5_3_eco,5_2_route))
 $(eval $(call eco_round,5_4_eco,5_3_eco))
+$(eval $(call eco_round,5_5_eco,5_4_eco))
 $(eval $(call stage,6_final,6_final.odb,ROUTED=$(ROUTED) $(PINNED) flow/route_final.tcl,\
     $(LEVEL_DIR)/$(ROUTED).odb flow/route_final.tcl flow/corners.tcl $(PLATFORM)/rcx_patterns.rules $(COMMON),\
     ROUTED=$(ROUTED)))
