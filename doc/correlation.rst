@@ -530,6 +530,48 @@ placement, tree and global route against 14.3 ps routed), so its margins are -25
      - +36.4
      - +44.3
      - -7.9
+   * - ``cr_slice``, r33 (the copy's netlist and global route changed) on r15's margins
+     - placement
+     - -1.7
+     - -25
+     - +23.3
+     - +13.2
+     - +10.1
+   * - 
+     - clock tree
+     - +0.7
+     - -15
+     - +15.7
+     - +13.2
+     - +2.5
+   * - 
+     - global route
+     - +10.2
+     - -5
+     - +15.2
+     - +13.2
+     - +2.0
+   * - ``cr_top``, r33 on r31's margins
+     - placement
+     - +62.3
+     - 36
+     - +26.3
+     - +10.0
+     - +16.3
+   * - 
+     - clock tree
+     - +3.4
+     - -20
+     - +23.4
+     - +10.0
+     - +13.4
+   * - 
+     - global route
+     - +25.0
+     - -45
+     - +70.0
+     - +10.0
+     - +60.0
 
 The copy meets the target at every stage, with 0.5 ps to spare after global route. The top
 meets it on r29 and on r30, which kept r29's stages up to the ECO and routed +51.2 ps after
@@ -538,7 +580,11 @@ misses at placement: from r31 on, every stage of the top times the links into th
 with the 40 ps guard, which lowers the placement stage's WNS, while the tree and global
 route still work to their repair targets and the ECO to its own, so r28's margins, measured
 without the guard, no longer hold at placement. The margins measured on r31 (36, -20 and
--45 ps) are now the flow's; they have not yet been tested on a later rebuild. r29's margins were measured on r28 (117.5, 28.3 and 10.9 ps at placement,
+-45 ps) are the flow's. r33, a rebuild with new RTL, holds them at placement and the tree
+(+16.3 and +13.4 ps) and misses at global route (+60.0 ps): its global route's second repair
+round reached +25.0 ps, and its ECO stopped at its own setup target of 10 ps, so the routed
+slack follows the ECO's target and not the global route. The copy holds r15's margins on
+r33 within 10.1 ps. r29's margins were measured on r28 (117.5, 28.3 and 10.9 ps at placement,
 tree and global route against 48.1 ps routed after the ECO) and whose placement RC, M4 and
 M6 figures and global-route repair differ from r28's (``runs/r29_top_rebuild.rst``). r28's
 global-route figure comes from its checkpoint routed again in full in a scratch session,

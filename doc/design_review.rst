@@ -489,10 +489,12 @@ timing views. These rows are what answers each; the ECO of commit b6f81ab carrie
        438 ps and ``place5006/A`` at 327 ps against the 320 ps slew limit at SS; its own
        extraction counted four slew violations, and sign-off's ``electrical`` group failed.
      - high
-     - The ECO runs in two rounds: the second repairs, on the first round's extraction,
-       what the first round's routed wires broke, and routes only what it changed.
+     - The ECO runs in rounds, each later one repairing, on the round before's extraction,
+       what that round's routed wires broke, and routing only what it changed. There are
+       three rounds since r33, whose second round's wires left two slew violations.
      - r30: round 1 left four slew violations and the ``eq_valid`` link at -9.3 ps guarded,
-       round 2 left none and +51.2 ps; sign-off's ``electrical`` group passed
+       round 2 left none and +51.2 ps; sign-off's ``electrical`` group passed; r33 with
+       three rounds
    * - D12
      - The ECO rerouted the held net of a marker only when it was short and had no
        non-default rule, or once the pair came back, and r29 took four attempts (29, 14, 1

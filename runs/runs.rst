@@ -443,3 +443,34 @@ area without SRAMs and taps. The record of each run is beside this file.
      - 10,931 at global route
      - not read
      - not read
+   * - r33
+     - cr_slice
+     - 8f73eff (five function fixes) up to the detailed route, its global route and later
+       stages again at 5523fe5; empty build folder
+     - routed clean, GDS; SIGNOFF PASS (28 groups, setup +13.9 ps, hold +15.9 ps); own checks
+       pass but correlation (54.5%, listed)
+     - -1.7 at placement, +0.7 after the tree, +10.2 at global route (second round), +13.2
+       final (SS, flow)
+     - 0
+     - +16.0 final (FF, flow)
+     - 0
+     - 0 (router)
+     - 53,738 final
+     - 6,670
+     - 53.8%
+   * - r33
+     - cr_top
+     - 27dfc83 (the status crossing's arming) from synthesis with the flow of 5523fe5, the ECO
+       and later stages again at 7fd49bb; empty build folder
+     - routed clean, ECO in three rounds, GDS; SIGNOFF PASS (29 groups, setup +32.9 ps,
+       hold +20.1 ps); flat timing pass (+7.5 ps, hold +16.0 ps); own checks fail on
+       correlation at both levels and the top's stage margins (listed)
+     - +62.3 at placement, +3.4 after the tree, +25.0 at global route (second round), -21.5
+       routed before the ECO, +10.0 final (SS, flow, guarded)
+     - 0
+     - +20.1 final (FF, flow)
+     - 0
+     - 0 (router), 0 judged (deck)
+     - 10,924 final
+     - 1,343
+     - 78.1% of the core, copies included
