@@ -572,6 +572,14 @@ Known gaps
   run only by hand. Neither CI nor sign-off runs them, and the sign-off runs start from zeros.
   Gate-level simulation covers random starts in sign-off.
 * ``SLIP_CLEAR`` is not written once the count has saturated.
+* The reset entry is not pinned to the edges that the specification gives (``dm_valid``,
+  ``dm_slip`` and ``dm_data`` from edge a + 4, ``fexp_freq`` and ``fexp_valid`` from a + 5,
+  ``ring_out_valid`` and ``ring_out_data`` from ring edge a + 3). The testbench accepts the
+  pipeline's word or the reset values for 11 edges after the first low sample of ``rst_n``
+  (lines a + 5 to a + 12 in the case files), and idle ring output in the three ring edges
+  after a ring reset is first sampled. The zero-while-not-valid rules are checked there too.
+* The zero-while-not-valid rules are not applied before the first reset has acted (from edge
+  14 in the predicted runs, and in the ring checker once the ring has been reset).
 * Whether the clk side loads its copies in the first cycle out of reset when the toggle
   flipped during the reset is not stated in the interface description. The testbench accepts
   both and checks only the state after the reload.
