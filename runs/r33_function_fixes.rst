@@ -243,6 +243,10 @@ ECO left +44.3 ps. In r33 the global route's second round reached +25.0 ps and t
 stopped at its own target of 10 ps, so the global route's prediction is 60 ps above what
 the ECO left. Placement and the tree predict within 16.3 and 13.4 ps.
 
-What was not run on r33: ``signoff run --release`` at either level, ``make handoff`` and
-``make handoff-check``, the block-valid check and the runs from random start states
-(``tb/valid_check.sh``), and one ``make signoff`` from a clean checkout of a single commit.
+``signoff run signoff/NAME.toml --release`` with an output folder of its own, on 5 cores
+each beside CI, ended in ``SIGNOFF PASS cr_slice: 29 passed`` and ``SIGNOFF PASS cr_top: 30
+passed`` (the top's deck on its 320 windows ended last, at 4,754 s).
+
+What was not run on r33: ``make handoff`` and ``make handoff-check``, the block-valid check
+and the runs from random start states (``tb/valid_check.sh``), and one ``make signoff`` from
+a clean checkout of a single commit.
